@@ -1,0 +1,235 @@
+Specification
+=============
+
+Cuttyhunk-PME is one match cluster of a DPI processor. It matches the traffic
+of a 100 Gb/s port against a compiled pattern set at 1.0 GHz in ASAP7, two
+bytes per step. Four identical match slices (``pme_slice``, hardened once and
+placed four times as ``u_slice0`` to ``u_slice3``) sit under a top level
+(``pme_top``) that distributes segments to the slices, keeps the flow
+contexts, expands hits into reports and holds the registers. The ports,
+registers, table formats and matching rules are given in the interface
+document, and are not repeated here.
+
+Data flow
+---------
+
+An ingress beat enters the top's skid buffer and the distributor. The
+distributor checks the segment rules, hashes the flow ID to a slice and sends
+the beat to that slice over the ``seg_`` port. The slice stores the segment in
+a staging slot, obtains the flow's context (from the top over the ``ctx_``
+port, or from an earlier segment of the same flow still in the slice), and a
+lane context steps through the segment two bytes at a time. Hits go to the
+slice's hit queue and over the ``hit_`` port to the top's expander, which walks
+the match list and writes one report word per pattern into the report FIFO.
+At the end of the segment the context is written back to the top.
+
+Slice interface
+---------------
+
+Every slice port is driven by a flip-flop and captured by a flip-flop. The top
+places one register stage for each slice next to that slice's pins, so a
+signal takes two cycles from the top logic to the slice logic and two back.
+Credits are returned as one-cycle pulses, one credit per pulse.
+
+=========================== ===== ============================================
+Port                        Dir   Meaning
+=========================== ===== ============================================
+``core_clk``                in    clock
+``rst_n``                   in    synchronized core reset from the top, active
+                                  low; retimed by two flops in the slice
+``test_mode``, ``scan_en``  in    test controls
+``scan_in[7:0]``            in    scan chain inputs
+``scan_out[7:0]``           out   scan chain outputs
+``seg_valid``               in    a beat
+``seg_first``               in    first beat of a segment
+``seg_last``                in    last beat of a segment
+``seg_flow[11:0]``          in    flow ID (valid on every beat)
+``seg_bytes[4:0]``          in    bytes in this beat, 0 to 16 (0 only on a
+                                  last beat after full beats)
+``seg_data[127:0]``         in    beat data, byte 0 in bits 7:0
+``seg_credit``              out   one staging slot freed
+``ctx_req_valid``           out   a context request
+``ctx_req_write``           out   1: write-back, 0: read
+``ctx_req_flow[11:0]``      out   flow ID
+``ctx_req_tag[3:0]``        out   staging slot of a read, returned with the
+                                  response
+``ctx_req_data[38:0]``      out   context of a write-back
+``ctx_credit``              in    one request buffer entry freed in the top
+``ctx_rsp_valid``           in    read response
+``ctx_rsp_tag[3:0]``        in    tag of the request
+``ctx_rsp_data[38:0]``      in    context read
+``hit_valid``               out   a hit record
+``hit_flow[11:0]``          out   flow ID
+``hit_head[10:0]``          out   match-list entry of the list head
+``hit_offset[20:0]``        out   end offset
+``hit_pos``                 out   1: the match ends on a pair's second byte
+``hit_credit``              in    one hit buffer entry freed in the top
+``tbl_valid``               in    table access
+``tbl_write``               in    1: write, 0: read
+``tbl_table[2:0]``          in    0 class map, 1 root table, 2 node table
+``tbl_index[10:0]``         in    index as in ``TBL_ADDR``
+``tbl_copy[2:0]``           in    copy for reads
+``tbl_wdata[31:0]``         in    write data
+``tbl_ack``                 out   access done; ``tbl_rdata`` valid for reads
+``tbl_rdata[31:0]``         out   read data
+``evt_idle``                out   level: no segment, request or hit in the
+                                  slice
+``evt_segment``             out   pulse: a segment finished
+``evt_conflict[1:0]``       out   lanes that lost bank arbitration this cycle
+                                  (count of set bits)
+``evt_chain[1:0]``          out   lanes that made a chained pass this cycle
+``evt_hit_stall[1:0]``      out   lanes that replayed for want of hit queue room
+=========================== ===== ============================================
+
+The width of the ``evt_`` vectors is ``LANES``.
+
+Segment beats. The top sends a beat of a new segment only while it holds a
+slot credit for that slice, and takes one credit at each first beat. The beats
+of one segment go to the slice in order, with no beat of another segment to
+that slice in between. A slice returns a credit when a slot is freed. After
+its retimed reset ends, the slice sends its 16 credits, one per cycle. The top
+resets its credit counters to zero.
+
+Context channel. A slice sends reads and write-backs in one in-order stream.
+It sends a request only while it holds a credit and takes one per request. The
+top buffers at least 8 requests per slice, grants its 8 credits to a slice
+once its own reset has ended, and returns one when it takes a request from the
+buffer. The top serves each slice's requests in order. Responses carry no
+credit: each read has a staging slot waiting for it, and the slice takes a
+response in any cycle. Because a flow lives in one slice and a slice's requests
+are served in order, a read returns the latest write-back of its flow.
+
+Hit port. A slice sends a hit record only while it holds a credit. The top
+buffers 8 hit records per slice and grants its 8 credits after its reset.
+
+Table port. The top sends one access at a time and waits for ``tbl_ack``
+before the next, and sends accesses only while the block is stopped and
+drained. A write of a node record word 0 to 2 is held in the slice, and word
+3 writes the whole record into the bank. A read of a node record reads the
+record and returns the selected word.
+
+Staging and admission
+---------------------
+
+A slice has 16 staging slots of 8 words in the staging buffer (two 1R1W
+fakeregfile_128x64 side by side, word address ``8*slot + beat``). A slot holds
+one segment, with its flow ID, byte count, and state: free, filling, waiting
+for its context, ready, bound to a lane context, or done.
+
+At a segment's first beat, admission takes a free slot and looks up the flow
+among the slots that hold a segment of that flow whose end context has not yet
+been written back or handed on. A flow counts as in the slice until its
+write-back has entered the context channel.
+
+* If the flow is in the slice, the new slot is linked behind the latest one of
+  the flow and will take that segment's end context directly.
+* If the latest segment of the flow finishes in the cycle in which the new
+  segment is admitted, its end context goes straight to the new slot (the
+  bypass), and no write-back is sent.
+* Otherwise admission sends a context read for the new slot.
+
+The look-up, the hand-over and the decision to write back are made in the same
+cycle, so a segment is never both handed a context and left to read one.
+
+A slot becomes ready when its last beat is stored and its context has arrived.
+The scheduler gives ready slots to free lane contexts, oldest first (by
+admission order), and a lane context takes its next segment when it issues the
+last pair of the current one, so a segment switch loses no pass. The first
+word of the next segment and its first class pair are fetched into a second
+register while the current segment finishes.
+
+Lane pipeline and step loop
+---------------------------
+
+Each lane interleaves four contexts, one per interleave slot (cycle number
+modulo 4). A context issues one step in each of its slots. Before S0, the
+context's byte pair is taken from its word buffer, the two bytes' class-map
+words are read from the lane's two class maps, and the class pair is
+registered.
+
+=====  =================================================================
+Cycle  Work
+=====  =================================================================
+S0     state register, bank select by record address bit 0, 2x2 arbiter
+       and crossbar, address registered at the bank's macros; root-table
+       address registered
+S1     SRAM access; each bank's 128-bit output registered beside it
+S2     lane takes its bank's register and compares against the four
+       transitions; results registered
+S3     priority pick, root or chain choice, next state written back to the
+       context; hits to the offset unit
+=====  =================================================================
+
+The loop from the state register through the node read and back is 4 cycles,
+so four contexts keep a lane busy. A step from state 0 reads only the root
+table and takes no bank. Each node bank is a pair of fakeram_256x64 (low and
+high half) sharing address and control; bank ``b`` holds the records with
+address bit 0 equal to ``b``, at macro address ``r[8:1]``.
+
+Bank arbitration. When two lanes ask for one bank in one cycle, the lane that
+lost the last conflict in the same interleave slot wins. Each of the four
+slots keeps its own last-loser bit, so a context that loses wins at its next
+attempt. The losing context replays the same step in its next slot.
+
+Hit queue. A step may push up to two hit records (first-byte list, then
+second-byte list, in that order). A step issues only if the hit queue has room
+for two records per lane beyond those already reserved by steps in flight,
+and it pushes all its records or none. A context that cannot issue replays in
+its next slot. The hit queue is a FIFO of 16 records, sent in order over the
+hit port.
+
+Chained records. When no transition matches and the chain bit is set, the
+context's record address becomes ``r + 1`` and the same class pair is stepped
+again in the context's next slot.
+
+Segment end. After the last pair (or the half step), the context's end state,
+carry and offset go to the linked successor slot, or else to the context
+channel as a write-back. The slot is then freed and a credit returned.
+
+Top level
+---------
+
+The distributor applies the ingress rules of the interface document and sends
+each beat to its slice. A first beat whose slice has no slot credit waits in
+the skid buffer, which stops ingress.
+
+The flow-context table is two fakeram7_2048x39 banked by flow ID bit 0, at
+address ``flow[11:1]``. Each bank serves one request per cycle, picked round
+robin from the four slices' request buffers whose head request is for that
+bank. A read response goes back to its slice with its tag.
+
+The expander takes hit records from the four slices' hit buffers in round
+robin order, walks each list one entry per cycle, and writes one report word
+per entry into the report FIFO (fakeregfile_64x64). It stops when the FIFO
+has no room for the walk in flight.
+
+The APB bridge crosses into the core domain with a four-phase request and
+acknowledge handshake through two-flop synchronizers. The address, data and
+write flag are held stable while the request is high, and the response data
+and error flag while the acknowledge is high. The core acts on a request only
+when it rises after the core left reset. Its acknowledge is cleared only by
+the request falling, not by core reset, so a request that the core completed
+before a reset is acknowledged normally. A core-ready flag in the core domain,
+cleared at once by the synchronized core reset and set 16 cycles after it
+ends, reaches the APB domain through its own synchronizer. While a transfer
+waits, the bridge completes it with ``apb_pslverr`` only when the ready flag
+has been seen low for 3 ``apb_clk`` cycles with no acknowledge, so that an
+acknowledge raised before the reset is never missed.
+
+Resets, clocks and test
+-----------------------
+
+Each reset pin passes through a two-flop synchronizer (``pme_reset_sync``)
+with no asynchronous reset, so both edges are synchronous to its clock; in
+``test_mode`` the pin is used directly. The synchronized core reset goes to
+every core flip-flop in the top and, through the slice register stage, to each
+slice's ``rst_n``, where two more flops retime it. Only control state is
+reset, and every flip-flop's reset is synchronous. ``in_tready`` and
+``rpt_tvalid`` are the AND of their flip-flops with the synchronized core
+reset (inverted), so they fall in the cycle the reset takes effect.
+
+Clock gates (``pme_clock_gate``) switch off each lane, each slice's admission
+path and the top's table-access path when idle. Every gate is held open while
+its level is in reset, so every gated flip-flop sees the reset.
+
+SRAM contents survive both resets.
