@@ -201,8 +201,9 @@ def handover(rng):
 
 
 def segmentation(rng):
-    vocabulary = [b"alpha", b"beta", b"gamma", b"delta", b"phi", b"eta", b"ab", b"a"]
-    texts = [b"alpha", b"phi", b"eta", b"beta", b"amma", b"ta ga", b"a b"]
+    # fifteen distinct pattern bytes, so all 16 classes are in use and half steps end on each
+    vocabulary = [b"alpha", b"beta", b"gamma", b"delta", b"phi", b"eta", b"ab", b"a", b"cod", b"yo", b"coy"]
+    texts = [b"alpha", b"phi", b"eta", b"beta", b"amma", b"ta ga", b"a b", b"cod", b"yo"]
     compiled = compile_patterns(patterns_of(rng, texts), spread=True)
     flows = pick_flows(rng, 1)
     pieces = {}
@@ -218,7 +219,8 @@ def segmentation(rng):
     beats = []
     for flow in order:
         beats += beats_for(flow, pieces[flow].pop(0), filler)
-    notes = [("layout", "one stream per flow cut at random into segments of 1 to 128 bytes")]
+    notes = [("layout", "one stream per flow cut at random into segments of 1 to 128 bytes"),
+             ("classes", compiled.class_count)]
     return compiled, beats, "segmentation, carried bytes and unused byte lanes", notes
 
 
@@ -306,6 +308,17 @@ def reset(rng):
     return compiled, beats, "traffic to interrupt with resets", ()
 
 
+def starve(rng):
+    # every step of every flow reads the record of state aaaa, so both lanes want one bank in every slot
+    compiled = compile_patterns(patterns_of(rng, [b"aaaab"]))
+    flows = [flow for flow in pick_flows(rng, 8) if slice_of(flow) == 1]
+    pieces = {flow: [b"a" * 128] * 3 + [b"a" * 127 + b"b"] for flow in flows}
+    beats = round_robin(flows, pieces)
+    notes = [("layout", "8 flows of one slice, 511 bytes of a then b each; fair arbitration ends them together"),
+             ("slice", 1)]
+    return compiled, beats, "bank arbitration fairness between the contexts of one slice", notes
+
+
 BUILDERS = {
     "smoke": (smoke, 1),
     "workload": (workload, 2),
@@ -318,6 +331,7 @@ BUILDERS = {
     "onebyte": (onebyte, 9),
     "violations": (violations, 10),
     "reset": (reset, 11),
+    "starve": (starve, 12),
 }
 
 
@@ -342,6 +356,8 @@ def check(name, words_out, counts, summary):
             raise CaseError("handover: not exactly one report per flow")
     if name == "onebyte" and len(fields) != summary["bytes"]:
         raise CaseError("onebyte: not one report per byte")
+    if name == "starve" and len(fields) != 8:
+        raise CaseError("starve: not one report per flow")
     if name == "violations" and summary["errors"] != ROUNDS * 7:
         raise CaseError(f"violations: {summary['errors']} errors")
 
