@@ -124,10 +124,12 @@ def workload(rng):
     # single-byte patterns hit on the first byte of a pair and return to the root in the same step
     markers = [b"Q", b"#", b"@"]
     compiled = compile_patterns(patterns_of(rng, markers + [b"QUERY", b"#include", b"@@"]))
-    flows = pick_flows(rng, 12)
+    flows = pick_flows(rng, 16)
     pieces = {}
-    for flow in flows:
-        sizes = [BEAT_BYTES * rng.choice((1, 8)) for _ in range(23)]
+    # the four flows of a group, one per slice, share their segment sizes, so the slices get equal bytes in every round
+    group_sizes = [[BEAT_BYTES * rng.choice((1, 8)) for _ in range(17)] for _ in range(len(flows) // 4)]
+    for index, flow in enumerate(flows):
+        sizes = group_sizes[index // 4]
         stream = bytearray(words(rng, [letters(rng, b"abcdefghjklmnoprstvwyz", rng.randint(2, 8))
                                        for _ in range(40)], sum(sizes)))
         for position in range(0, len(stream) - 1, 2):
@@ -136,7 +138,7 @@ def workload(rng):
                 stream[position + 1] = rng.choice(b"abcdefgh")
         pieces[flow] = cut(bytes(stream), sizes)
     beats = round_robin(flows, pieces)
-    notes = [("layout", "full beats, segments of 1 or 8 beats, one segment per flow in turn")]
+    notes = [("layout", "full beats, segments of 1 or 8 beats, one segment per flow in turn, equal bytes per slice in every round")]
     return compiled, beats, "sustained rate with no node read and no chained record", notes
 
 
