@@ -102,11 +102,23 @@ are served in order, a read returns the latest write-back of its flow.
 Hit port. A slice sends a hit record only while it holds a credit. The top
 buffers 8 hit records per slice and grants its 8 credits after its reset.
 
-Table port. The top sends one access at a time and waits for ``tbl_ack``
-before the next, and sends accesses only while the block is stopped and
-drained. A write of a node record word 0 to 2 is held in the slice, and word
-3 writes the whole record into the bank. A read of a node record reads the
-record and returns the selected word.
+Table port. The top sends one access at a time as a one-cycle
+``tbl_valid`` pulse and waits for ``tbl_ack`` before the next, and sends
+accesses only while the block is stopped and drained. ``tbl_ack`` and
+``tbl_rdata`` reach the slice pins three cycles after ``tbl_valid``;
+``tbl_rdata`` is meaningful only for reads, and a copy number beyond the
+slice's lanes reads as zero. A write of node-record word 0 starts a new
+record, words 1 and 2 are held, and word 3 writes the whole record into bank
+``r[0]`` at macro address ``r[8:1]``; held words of another record are written
+as zero. A read of a node record reads the record and returns the selected
+word.
+
+Events. ``evt_conflict`` pulses in S0 for a lane that lost bank arbitration,
+``evt_chain`` in S3 for each pass that goes on to the next record, and
+``evt_hit_stall`` in S3 for a pass replayed for want of hit-queue room.
+``evt_idle`` is high when no slot is occupied, no context request is queued,
+no credit is owed, no segment is open, the hit queue is empty, no lane is
+active and no table access is in progress.
 
 Staging and admission
 ---------------------
@@ -132,11 +144,20 @@ The look-up, the hand-over and the decision to write back are made in the same
 cycle, so a segment is never both handed a context and left to read one.
 
 A slot becomes ready when its last beat is stored and its context has arrived.
-The scheduler gives ready slots to free lane contexts, oldest first (by
-admission order), and a lane context takes its next segment when it issues the
-last pair of the current one, so a segment switch loses no pass. The first
-word of the next segment and its first class pair are fetched into a second
-register while the current segment finishes.
+A lane context takes its next segment when it has fetched the last word of the
+current one. If the current segment has a linked successor, the context waits
+for the successor's last beat and continues with it, carrying the end context
+inside the lane, ahead of older ready slots. Otherwise the scheduler binds the
+oldest ready slot (by admission order). Binding takes three cycles (choice in
+the context's S0, slot read, write in S2), and a slice binds at most one slot
+per cycle. The first word of the next segment and its first class pair are
+fetched into a second register while the current segment finishes, so a
+segment switch loses no pass.
+
+A slot is freed at once when its end context is handed to a successor. With a
+write-back it stays occupied, no longer live, until the write-back has been
+sent on ``ctx_``. One segment end is handled per cycle in a slice, and a lane
+whose segment-end register is still full replays its last pair.
 
 Lane pipeline and step loop
 ---------------------------
@@ -162,21 +183,27 @@ S3     priority pick, root or chain choice, next state written back to the
 
 The loop from the state register through the node read and back is 4 cycles,
 so four contexts keep a lane busy. A step from state 0 reads only the root
-table and takes no bank. Each node bank is a pair of fakeram_256x64 (low and
+table and takes no bank. The root table is addressed in S1, and its entry is
+available in S2 beside the bank register. Each node bank is a pair of fakeram_256x64 (low and
 high half) sharing address and control; bank ``b`` holds the records with
 address bit 0 equal to ``b``, at macro address ``r[8:1]``.
 
 Bank arbitration. When two lanes ask for one bank in one cycle, the lane that
 lost the last conflict in the same interleave slot wins. Each of the four
-slots keeps its own last-loser bit, so a context that loses wins at its next
-attempt. The losing context replays the same step in its next slot.
+slots keeps its own last-loser record, so a context that loses wins at its
+next attempt. The losing context replays the same step in its next slot. With
+three lanes, the favored lane of a slot becomes, after a conflict, the first
+losing lane after the winner.
 
 Hit queue. A step may push up to two hit records (first-byte list, then
-second-byte list, in that order). A step issues only if the hit queue has room
-for two records per lane beyond those already reserved by steps in flight,
-and it pushes all its records or none. A context that cannot issue replays in
-its next slot. The hit queue is a FIFO of 16 records, sent in order over the
-hit port.
+second-byte list, in that order). The room is checked when the step commits
+in S3: a pass with records commits only if the queue's count plus the records
+of passes already committed and not yet written is at most ``16 - 4*LANES``
+(8 at two lanes); otherwise the pass is replayed in the context's next slot
+and ``evt_hit_stall`` pulses. A pass pushes all its records or none, so the
+16-record queue never overflows. Passes without hits never stall. Checking at
+commit rather than at issue keeps three passes of a lane in flight, which a
+check at issue would not allow without emptying the queue.
 
 Chained records. When no transition matches and the chain bit is set, the
 context's record address becomes ``r + 1`` and the same class pair is stepped
@@ -224,12 +251,17 @@ with no asynchronous reset, so both edges are synchronous to its clock; in
 ``test_mode`` the pin is used directly. The synchronized core reset goes to
 every core flip-flop in the top and, through the slice register stage, to each
 slice's ``rst_n``, where two more flops retime it. Only control state is
-reset, and every flip-flop's reset is synchronous. ``in_tready`` and
+reset, and every flip-flop's reset is synchronous. Input capture flip-flops
+have no reset, and reset is applied after them, so every port meets a
+flip-flop directly. A zero-byte last beat writes nothing into the staging
+buffer. ``in_tready`` and
 ``rpt_tvalid`` are the AND of their flip-flops with the synchronized core
 reset (inverted), so they fall in the cycle the reset takes effect.
 
 Clock gates (``pme_clock_gate``) switch off each lane, each slice's admission
-path and the top's table-access path when idle. Every gate is held open while
+path and the top's table-access path when idle. The admission gate is open in
+reset, while the top holds any slot credit of the slice, while a segment is
+open, and for one cycle after a beat. Every gate is held open while
 its level is in reset, so every gated flip-flop sees the reset.
 
 SRAM contents survive both resets.
