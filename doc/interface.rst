@@ -322,12 +322,20 @@ Sustained rate
 
 With no bank conflict and no chained record, each lane takes one byte pair per
 cycle, which is 4 bytes per cycle per slice at ``LANES = 2`` and 16 bytes per
-cycle for the block, the full ingress rate. This needs at least 8 active flows
-in each slice (32 in all, spread evenly by the slice hash), segments of 1 to 8
-beats, ``rpt_tready`` high and report traffic below one word per cycle. When both lanes
-of a slice read one node bank in the same cycle, the lane that lost the
-previous conflict in the same interleave slot wins and the other replays its
-step four cycles later. Traffic that keeps both lanes off the root loses about a
+cycle for the block, the full ingress rate. The block accepts that rate with
+no ingress stall when at least 8 flows are active in each slice (32 in all,
+spread evenly by the slice hash), each slice receives an equal share of the
+bytes over every few segments, at most one segment in four is shorter than 8
+beats, ``rpt_tready`` is high and reports stay below one word per cycle.
+Every segment costs a context read and a write-back unless it follows a
+segment of its flow in the slice, so short segments lower the rate: with half
+of the segments 1 beat long the block accepts about 15.4 bytes per cycle, and
+with 1-beat segments only about 12.3 (RTL simulation, run record
+``rtl-workload-rate``).
+
+When both lanes of a slice read one node bank in the same cycle, the lane that
+lost the previous conflict in the same interleave slot wins and the other
+replays its step four cycles later. Traffic that keeps both lanes off the root loses about a
 quarter of the slots to conflicts: about 12 bytes per cycle at ``LANES = 2``.
 Each extra record of a chained node costs one more pass of that context.
 

@@ -124,10 +124,10 @@ def workload(rng):
     # single-byte patterns hit on the first byte of a pair and return to the root in the same step
     markers = [b"Q", b"#", b"@"]
     compiled = compile_patterns(patterns_of(rng, markers + [b"QUERY", b"#include", b"@@"]))
-    flows = pick_flows(rng, 16)
+    flows = pick_flows(rng, 48)
     pieces = {}
     # the four flows of a group, one per slice, share their segment sizes, so the slices get equal bytes in every round
-    group_sizes = [[BEAT_BYTES * rng.choice((1, 8)) for _ in range(17)] for _ in range(len(flows) // 4)]
+    group_sizes = [[BEAT_BYTES * rng.choice((1, 8, 8, 8)) for _ in range(4)] for _ in range(len(flows) // 4)]
     for index, flow in enumerate(flows):
         sizes = group_sizes[index // 4]
         stream = bytearray(words(rng, [letters(rng, b"abcdefghjklmnoprstvwyz", rng.randint(2, 8))
