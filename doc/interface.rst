@@ -49,8 +49,8 @@ Core reset alone:
   completed (``STATUS.CLEARED``), and the neighbor must resume each flow at a
   segment boundary.
 * The APB side sees the core as not ready from at most 3 ``apb_clk`` cycles
-  after the synchronized reset asserts until 3 ``apb_clk`` cycles after the
-  core has left reset (see APB4 below).
+  after the synchronized reset asserts until 17 ``core_clk`` cycles and 2 to 3
+  ``apb_clk`` cycles after the synchronized reset ends (see APB4 below).
 
 APB reset alone abandons the APB transfer in progress (no response is given).
 The matcher keeps running, and no register or table changes, except that a
@@ -94,8 +94,8 @@ Violation                                   Outcome
                                             lowest clear bit of ``in_tkeep``
 a beat other than the last with fewer than  that beat closes the segment as if
 16 bytes (after the rule above)             ``in_tlast`` were set
-a ninth beat without ``in_tlast``           the eighth beat closed the segment;
-                                            the ninth starts a new one
+an eighth beat without ``in_tlast``         the segment ends with that beat;
+                                            the next beat starts a new one
 ``in_tid`` changes inside a segment         the later beat's ``in_tid`` is
                                             ignored
 a segment of zero bytes                     dropped; the flow's context is not
@@ -151,10 +151,12 @@ with the usual APB4 meaning. ``apb_pprot`` is ignored. A transfer ends with
 ``apb_pslverr`` and no effect when:
 
 * the core is not ready (in reset, or within the recovery time after it), in
-  which case ``apb_pready`` rises within 4 ``apb_clk`` cycles;
+  which case ``apb_pready`` rises 2 ``apb_clk`` cycles after the access phase
+  starts; a request that reaches the core during the recovery time is
+  ignored there and ends the same way;
 * ``apb_paddr[1:0]`` is not zero, or the address is not in the register map;
 * a write has ``apb_pstrb`` other than ``4'b1111``;
-* a write to a read-only register;
+* a write to ``ID``, ``CONFIG`` or ``STATUS``, or a read of ``CMD``;
 * a table access (``TBL_DATA``) or a ``CMD.CLEAR`` while the matcher is not
   stopped and drained (``STATUS.IDLE`` low), or while a clear is running;
 * a write that sets ``CTRL.RUN`` while ``STATUS.CLEARED`` is low or a clear is
@@ -203,9 +205,16 @@ Address Name         Type Fields
 Counters count up, wrap at 2^32 and are cleared by core reset or by any write
 to a counter address (the written value is ignored).
 
-``STATUS.IDLE`` is set when ``CTRL.RUN`` is clear and no beat, segment, context
-request, hit or match-list walk is in progress anywhere in the block. Report
-words waiting in the report FIFO do not hold it low. Clearing ``CTRL.RUN``
+``STATUS.IDLE`` is set 16 cycles after ``CTRL.RUN`` is clear and no beat,
+segment, context request, hit or match-list walk is in progress anywhere in
+the block. Report words waiting in the report FIFO do not hold it low, and a
+clear does not lower it. ``STATUS.RUNNING`` is set while ingress is open: while
+``CTRL.RUN`` is set, and after it is cleared until the open segment ends.
+``STATUS.REPORTS_PENDING`` also covers a word being written into the report
+FIFO. A write to ``CMD`` with bit 0 clear has no effect. ``TBL_ADDR`` may be
+written at any time, and its index advances only after a ``TBL_DATA`` access
+that ends without ``apb_pslverr``. A copy number beyond the slice's lanes
+reads as zero. Clearing ``CTRL.RUN``
 closes ingress at the next segment boundary: a segment whose first beat was
 accepted is taken to its end, and ``in_tready`` then stays low.
 
@@ -238,9 +247,10 @@ Table Name           Index             Words
 
 Writes of a node record are collected and made when word 3 is written, so the
 words of a record must be written in order 0 to 3. Likewise a match-list entry
-or a flow context is written when word 1 is written. A write of word 3 (or
-word 1) without the earlier words of the same entry writes those words as
-zero. Unused bits read as zero. Table 5 and above, and indexes beyond a
+or a flow context is written when word 1 is written; tables 3 and 4 share one
+holding register for word 0. A write of word 3 (or word 1) without the earlier
+words of the same entry writes those words as zero. A read of word 1 of
+tables 3 and 4 returns bits 38:32 of the entry in bits 6:0. Unused bits read as zero. Table 5 and above, and indexes beyond a
 table's size, end with ``apb_pslverr``.
 
 Formats

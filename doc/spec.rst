@@ -223,7 +223,12 @@ the skid buffer, which stops ingress.
 The flow-context table is two fakeram7_2048x39 banked by flow ID bit 0, at
 address ``flow[11:1]``. Each bank serves one request per cycle, picked round
 robin from the four slices' request buffers whose head request is for that
-bank. A read response goes back to its slice with its tag.
+bank. A read response goes back to its slice with its tag. The arbiters register
+their choice a cycle ahead, so a stale choice costs a cycle and a slice may be
+served twice in a row. The top grants each slice its 8 context credits and 8
+hit credits in cycles 9 to 16 after the top's reset ends, after the slice's
+retimed reset has ended, and each request and hit buffer holds exactly 8
+entries.
 
 The expander takes hit records from the four slices' hit buffers in round
 robin order, walks each list one entry per cycle, and writes one report word
@@ -242,6 +247,12 @@ ends, reaches the APB domain through its own synchronizer. While a transfer
 waits, the bridge completes it with ``apb_pslverr`` only when the ready flag
 has been seen low for 3 ``apb_clk`` cycles with no acknowledge, so that an
 acknowledge raised before the reset is never missed.
+
+A table write is acknowledged in the cycle it is made. The slice register
+stage passes ``tbl_valid`` without reset, and the context-table enable has
+none, so a core reset either stops both a table write and its acknowledge or
+lets both through. A ``CMD.CLEAR`` acknowledged just before a core reset may
+never run, which is harmless because the reset clears ``STATUS.CLEARED``.
 
 Resets, clocks and test
 -----------------------
