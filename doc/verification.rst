@@ -1,0 +1,201 @@
+Verification
+============
+
+The self-checking top-level testbench ``pme_tb`` (``tb/pme_tb.sv`` with the
+package ``tb/pme_tb_pkg.sv``) drives ``pme_top`` only through its ports and
+checks it against the interface document. It is built by Verilator with
+``--binary --timing`` and runs from the root of the repository, one run per
+plusargs entry. A run passes when its last line is ``BENCH PASS``. Every
+failed check prints a line that starts with ``BENCH FAIL``, and a watchdog
+ends a run that hangs.
+
+Stimulus and expected results
+-----------------------------
+
+Each run loads one case folder from ``tests/cases/`` that the Python model
+writes: the table words (``tables.txt``), the ingress beats (``beats.txt``),
+the expected report words (``reports.txt``) and a summary (``case.txt``, of
+which ``errors`` and ``segments`` are used). Table words are written over APB
+in file order, with ``TBL_ADDR`` written only where the index is not the next
+one. Flow contexts (table 4) are written after the context clear, because the
+clear would overwrite them.
+
+The package holds a second, independent reading of the matching rules of the
+interface document (class maps, root and node steps with chaining, the half
+step and carried byte, match-list walks, the ingress rules and the report
+word). Before any beat is sent, it replays the case and must give the same
+words for every flow as ``reports.txt``, so a disagreement between the model
+and the document stops the run. It also provides the expected reports for
+traffic that the testbench generates itself, and the expected flow contexts
+that are read back through table 4.
+
+Reports are compared per flow, in order and as exact 64-bit words. A report
+for a flow with nothing outstanding fails at once. After all expected words
+have arrived, the testbench waits 400 more cycles, and any word that arrives
+then also fails.
+
+Clocks and bring-up
+-------------------
+
+``core_clk`` takes its period from ``+period_ns`` (1.0 ns). ``apb_clk`` runs
+at 10 ns from a first edge at 3.3 ns, so no edge of one clock meets an edge
+of the other. Inputs are changed in the cycle after the edge at which outputs
+are sampled. In the APB domain they change 1 ns after the edge, because
+Verilator runs a nonblocking assignment in an initial block as a blocking one.
+
+Every run starts with ``core_rst_n`` low for 40 ns and ``apb_rst_n`` low for
+30 ns, polls ``ID`` until it no longer ends with ``apb_pslverr``, checks
+``ID`` and ``CONFIG``, loads the tables, writes ``CMD.CLEAR``, polls
+``STATUS`` until ``CLEARED`` (at most 2,100 cycles, plus the APB latency) and
+sets ``CTRL.RUN``. At the end of a run ``RUN`` is cleared, ``STATUS.IDLE`` is
+awaited, and ``BEATS``, ``SEGMENTS``, ``REPORTS`` and ``ERRORS`` are compared
+with the counts of the run.
+
+Checks made in every run
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``in_tvalid`` is held, with its data, until ``in_tready``.
+* ``rpt_tvalid`` never falls and ``rpt_tdata`` never changes before the word is
+  taken, except across a core reset.
+* From the fourth ``core_clk`` edge after ``core_rst_n`` falls until ``RUN``
+  is written again, ``in_tready`` and ``rpt_tvalid`` are low, so no handshake
+  completes.
+* A read that ends with ``apb_pslverr`` returns zero, and every APB transfer
+  completes within 400 ``apb_clk`` cycles.
+
+Runs
+----
+
+========================== ============ ==========================================================
+Plusargs                   Case         Checks
+========================== ============ ==========================================================
+``+test=smoke``            smoke        reports, counters, flow contexts read back
+``+test=workload``         workload     ``in_tvalid`` held high; reports, counters; rate of at
+                                        least 16 bytes per cycle
+``+test=offroot``          offroot      ``in_tvalid`` held high; reports, counters; rate measured
+``+test=steploop``         steploop     reports, counters; step loop at most 4 cycles
+``+test=chain``            chain,       reports, counters; ``CONFLICTS`` and ``CHAINS`` nonzero;
+                           starve       eight flows of one slice that contend for one bank in
+                                        every slot end within a quarter of their run of each other
+``+test=handover``         handover     the gap from segment A to segment B of a flow grows by one
+                                        cycle per flow, from 0 to 40; reports, counters
+``+test=segments +seed=7`` segments     random gaps of 0 to 3 cycles before half the beats;
+                                        ``RUN`` cleared in mid-traffic, after which ingress closes
+                                        at a segment boundary and stays closed for 300 cycles;
+                                        reports, counters
+``+test=firstbyte``        firstbyte    reports, counters, flow contexts
+``+test=onebyte +seed=3``  onebyte      ``rpt_tready`` high in 40% of cycles at random; reports,
+                                        counters
+``+test=credits +seed=5``  onebyte      see below
+``+test=resets +seed=11``  reset        see below
+``+test=violations``       violations   see below
+========================== ============ ==========================================================
+
+All runs together take about 4 seconds of wall time, with a 400 us watchdog
+on simulated time in each.
+
+Credits
+~~~~~~~
+
+Twelve flows of slice 2 receive 400 back-to-back one-beat segments, with
+their contexts preset to offsets 31 to 735 bytes short of the 2^21 wrap. The
+first beat waits on ``in_tready`` before ``RUN`` is set, so it enters in the
+first cycle in which the block is started. ``rpt_tready`` is held low for
+2,000 cycles, during which ingress must stop (no beat in the last 500 cycles)
+and ``STATUS.REPORTS_PENDING`` must be set. The reports are then released and
+compared. The same traffic is sent again and, after 2,000 cycles of
+backpressure with every buffer full, a minimum core reset is applied. After
+the restart the sequence is repeated, and the counters and the flow contexts
+of the twelve flows are checked at the end.
+
+Resets
+~~~~~~
+
+``rpt_tready`` is high in 70% of cycles, so report words are waiting when a
+reset arrives. Resets are at their minimum lengths, and each starts at an
+offset that does not line up with either clock.
+
+1. Core reset alone after a third of the beats. Reports that leave before the
+   reset takes effect must continue each flow's expected sequence. From the
+   first ``apb_clk`` cycle after the pin rises, ``ID`` is read until it
+   succeeds, and each earlier read must end with ``apb_pslverr``. Then
+   ``CTRL``, ``STATUS``, ``TBL_ADDR`` and all counters must read zero, and
+   setting ``RUN`` must end with ``apb_pslverr``. After a clear the case is
+   replayed and must match exactly.
+2. APB reset alone after a third of the beats, during a read of ``BEATS``.
+   That read gets no response, the read of ``ID`` in the first cycle after
+   the pin rises must succeed, ``RUN`` is still set, and the reports and
+   counters of the whole replay must be exact.
+3. Both resets together, in either order, then the checks of step 1.
+4. A core reset swept across a write of class map word 0 (which ``TBL_ADDR``
+   returns to), at 64 offsets 2.3 ns apart, and across a read at 32 offsets.
+   A write that completes must be read back, and a write that ends with
+   ``apb_pslverr`` must leave the old word. A read returns either the word
+   or ``apb_pslverr`` and zero. The sweep must reach both outcomes.
+5. An APB reset swept across the same write at 32 offsets. The write may be
+   abandoned or land, but never ends with ``apb_pslverr``, and the first
+   access after the reset must succeed.
+6. A read of ``ID`` 80 ns into a held core reset must end with
+   ``apb_pslverr`` after at most 4 wait cycles.
+7. The class map word is restored and the case replayed once more, which
+   shows that no table was changed by the resets.
+
+Violations
+~~~~~~~~~~
+
+The case holds seven kinds of rule violation, three times each, between good
+segments. Reports must be exact and ``ERRORS`` must equal ``case.txt``. The
+APB error cases are checked by the response and by the absence of any effect:
+
+* misaligned and unmapped addresses, reads of ``CMD``, writes to ``ID``,
+  ``CONFIG`` and ``STATUS``, and a write to ``TBL_ADDR`` with a partial
+  ``apb_pstrb``;
+* table indexes beyond each table's size, and tables 5 and 7;
+* while a clear runs: setting ``RUN``, ``CMD.CLEAR`` and a table read;
+* while running: table read and write, ``CMD.CLEAR``, and a write of ``CTRL``
+  with ``apb_pstrb`` ``4'b0001`` that would clear ``RUN``. ``TBL_ADDR`` must
+  not advance, and the refused table write must not appear.
+
+Every table word of the case is read back from slice 0 and copy 0, and one
+class map word and one root entry from every slice and copy. A write to
+``ERRORS`` or ``BEATS`` must clear that counter.
+
+Figures
+-------
+
+==================================== ===========================================================
+Figure                               Measurement
+==================================== ===========================================================
+``bytes_per_cycle``                  workload run: bytes of the beats accepted from the beat at
+                                     one eighth of the case to the beat at seven eighths,
+                                     divided by the ``core_clk`` cycles between them (about
+                                     3,800); must be at least 16
+``bytes_per_cycle_window_start_ns``  start and end of that window, for the power window
+``bytes_per_cycle_window_end_ns``
+``offroot_bytes_per_cycle``          the same on the offroot case; not judged
+``step_loop_cycles``                 steploop run: for the flow with most reports, the median
+                                     spacing in cycles between the first reports of consecutive
+                                     byte pairs, over the middle half of its stream; at most 4
+==================================== ===========================================================
+
+When the rate window holds cycles in which ``in_tready`` was low, the workload
+and offroot runs list the first of them.
+
+Known misses and open points
+----------------------------
+
+* ``offroot_bytes_per_cycle`` reads 11.1, against the specification's figure
+  of about 12. It is reported and not judged.
+* The interface document does not say whether a write to a counter address
+  ends with ``apb_pslverr`` (counters are read-only but cleared by any write),
+  so only the clearing is checked.
+* It does not say when the violation of a ninth beat without ``in_tlast`` is
+  counted, nor whether a zero-byte single-beat segment that is also short
+  counts once or twice. ``ERRORS`` is taken from ``case.txt``.
+* It does not say whether the carried byte of a flow context reads as zero
+  when the carry flag is clear, so that byte is compared only when the flag
+  is set.
+* ``HIT_STALLS`` is read only as zero after a core reset. Counter wrap at
+  2^32, offsets beyond the 2^21 wrap in ``case`` traffic, ``test_mode``,
+  ``scan_en`` and the scan chains are not exercised here. ``in_tready`` is
+  not checked for independence from ``in_tvalid``.

@@ -1,0 +1,104 @@
+include = "signoff/pme_slice.limits.toml"
+design = "designs/pme_slice.json"
+
+[files]
+synth = "build/pme_slice/results/asap7/pme_slice/base/1_2_yosys.v"
+odb = "build/pme_slice/results/asap7/pme_slice/base/6_final.odb"
+gds = "build/pme_slice/results/asap7/pme_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/pme_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/pme_slice/shift.sdc"]
+
+# every slice port meets a flip-flop of the top's register stage beside the pin
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# chains pass the top unregistered, so the slice takes half of the shift period
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "seg_*"
+modes = ["shift"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ctx_*"
+modes = ["shift"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "hit_*"
+modes = ["shift"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "tbl_*"
+modes = ["shift"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "evt_*"
+modes = ["shift"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["sim/fakeram_32x46.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops are swapped for scan flip-flops and stitched into chains on the placed database"
+
+# the top's memories, simulated around the slice in the top's bench
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["sim/fakeram7_2048x39.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
