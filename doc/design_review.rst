@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the statement of work before design started, by
 reading and calculation: ordinary operation, limits, errors and mode changes,
-and the budgets. A second reading of the plan added the cases S1 to S5. Each
+and the budgets. A second reading of the plan added the cases S1 to S5, and
+simulation of the RTL added L1. Each
 row gives the failing case, its severity, the fix or the reason for none, and
 the testbench run (``test=NAME`` of the top-level bench) or flow run that
 covers it. A finding stays open until that run exists and passes; the status
@@ -120,7 +121,9 @@ of each run is in the verification document and in ``runs/``.
      - high
      - One last-loser record per interleave slot, so a context that lost
        wins at its next attempt.
-     - ``test=chain``
+     - ``test=chain``, which also runs the starve case: eight flows of one
+       slice in one node record must finish within a quarter of the run of
+       each other
    * - S2
      - An asynchronously asserted reset changes synchronous logic and the
        stream handshakes inside their setup window.
@@ -151,3 +154,13 @@ of each run is in the verification document and in ``runs/``.
      - The half step uses class 0 as its second class and ignores the
        target state and second-byte flag; all 16 classes are ordinary.
      - ``test=segments`` and the model's self-test
+   * - L1
+     - With 1-beat segments only, each segment takes a staging slot for its
+       whole pass, a context read and a write-back, so the slices fall behind
+       the in-order port: 12.3 bytes per cycle, and 15.4 with half of the
+       segments 1 beat long.
+     - medium
+     - None in this release: the interface document states the traffic that
+       the full rate needs (at most one segment in four shorter than 8
+       beats) and the lower rates.
+     - run record ``rtl-workload-rate``; ``test=workload``
