@@ -1,0 +1,175 @@
+ROOT := $(abspath .)
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+PYTHON ?= python3
+export FLOW_HOME
+
+# the platform overwrites DONT_USE_CELLS, so it is given here; DFFHQx4 has no scan twin
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) PME_ROOT=$(ROOT) 'DONT_USE_CELLS=$(DONT_USE_CELLS)'
+SLICE_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/pme_slice/config.mk WORK_HOME=$(ROOT)/build/pme_slice
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/pme_top/config.mk WORK_HOME=$(ROOT)/build/pme_top
+SLICE_RESULTS = build/pme_slice/results/asap7/pme_slice/base
+TOP_RESULTS = build/pme_top/results/asap7/pme_top/base
+SLICE_VIEWS = build/pme_slice/abstract
+OPENROAD_PYTHON = openroad -python -exit -threads $(NUM_CORES)
+
+.PHONY: all setup synth floorplan place cts route final \
+	slice-synth slice-floorplan slice-place slice-global-place slice-cts slice-route slice-final slice-abstract slice-timing top-timing \
+	top-synth top-netlist top-floorplan top-place top-global-place top-cts top-route top-final \
+	check-withdrawn check-withdrawn-selftest check-floorplan check-floorplan-selftest ci ci-place signoff clean
+
+all: final
+
+setup: build/platform/asap7/config.mk
+
+build/platform/asap7/config.mk: scripts/setup_platform.sh
+	scripts/setup_platform.sh
+
+# slice
+
+slice-synth: setup
+	$(SLICE_FLOW) synth
+
+build/pme_slice/floorplan/outline.mk: $(SLICE_RESULTS)/1_synth.odb flow/floorplan.py
+	$(OPENROAD_PYTHON) flow/floorplan.py --level pme_slice --db $< --out build/pme_slice/floorplan
+	$(SLICE_FLOW) clean_floorplan clean_place
+
+$(SLICE_RESULTS)/1_synth.odb: build/platform/asap7/config.mk
+	$(SLICE_FLOW) synth
+
+slice-floorplan: build/pme_slice/floorplan/outline.mk
+	$(SLICE_FLOW) floorplan
+
+slice-global-place: slice-floorplan
+	$(SLICE_FLOW) 3_3_place_gp
+
+slice-place: slice-floorplan
+	$(SLICE_FLOW) place
+
+slice-cts: slice-place
+	$(SLICE_FLOW) cts
+
+slice-route: slice-cts
+	$(SLICE_FLOW) route
+
+slice-final: slice-route
+	$(SLICE_FLOW) finish
+
+# views are written one corner a session, or the fast view gets the slow clock-to-output;
+# a view from before the tree carries a clock-tree delay of -1.7 ns on every arc, so the top
+# is timed from the slice after its tree
+ABSTRACT_SOURCE ?= 4_cts
+slice-abstract: $(if $(filter 4_cts,$(ABSTRACT_SOURCE)),slice-cts,slice-place)
+	mkdir -p $(SLICE_VIEWS)
+	$(SLICE_FLOW) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=slow do-generate_abstract
+	cp $(SLICE_RESULTS)/pme_slice_slow.lib $(SLICE_VIEWS)/
+	$(SLICE_FLOW) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=typical do-generate_abstract
+	cp $(SLICE_RESULTS)/pme_slice_typical.lib $(SLICE_VIEWS)/
+	$(SLICE_FLOW) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=fast do-generate_abstract
+	cp $(SLICE_RESULTS)/pme_slice_fast.lib $(SLICE_RESULTS)/pme_slice.lef $(SLICE_VIEWS)/
+
+STAGE ?= 3_3_place_gp
+STAGE_SDC ?= 2_floorplan.sdc
+slice-timing:
+	$(SLICE_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/report_timing.tcl PME_STAGE=$(STAGE) PME_STAGE_SDC=$(STAGE_SDC) RUN_LOG_NAME_STEM=timing_$(STAGE)
+
+# top
+
+top-synth: setup
+	$(TOP_FLOW) synth
+
+top-netlist: setup $(SLICE_VIEWS)/pme_slice.lef
+	$(TOP_FLOW) $(ROOT)/$(TOP_RESULTS)/1_2_yosys.v
+
+build/pme_top/floorplan/outline.mk: $(TOP_RESULTS)/1_synth.odb flow/floorplan.py
+	$(OPENROAD_PYTHON) flow/floorplan.py --level pme_top --db $< --out build/pme_top/floorplan
+	$(TOP_FLOW) clean_floorplan clean_place
+
+$(TOP_RESULTS)/1_synth.odb: build/platform/asap7/config.mk $(SLICE_VIEWS)/pme_slice.lef
+	$(TOP_FLOW) synth
+
+$(SLICE_VIEWS)/pme_slice.lef:
+	$(MAKE) slice-abstract
+
+top-floorplan: build/pme_top/floorplan/outline.mk
+	$(TOP_FLOW) floorplan
+	$(OPENROAD_PYTHON) flow/floorplan.py --level pme_top --bumps \
+	  --db $(TOP_RESULTS)/2_floorplan.odb --out build/pme_top/floorplan
+
+top-global-place: top-floorplan
+	$(TOP_FLOW) 3_3_place_gp
+
+top-place: top-floorplan
+	$(TOP_FLOW) place
+
+top-cts: top-place
+	$(TOP_FLOW) cts
+
+top-route: top-cts
+	$(TOP_FLOW) route
+
+top-final: top-route
+	$(TOP_FLOW) finish
+
+top-timing:
+	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/report_timing.tcl PME_STAGE=$(STAGE) PME_STAGE_SDC=$(STAGE_SDC) RUN_LOG_NAME_STEM=timing_$(STAGE)
+
+synth: slice-synth top-synth
+floorplan: slice-floorplan top-floorplan
+place: slice-place top-place
+cts: slice-cts top-cts
+route: slice-route top-route
+final: slice-final top-final
+
+# checks
+
+check-withdrawn-selftest:
+	mkdir -p build/ci
+	$(PYTHON) -c "import klayout.db as k; l = k.Layout(); top = l.create_cell('node_bank'); \
+	  ram = l.create_cell('fakeram_256x128'); top.insert(k.CellInstArray(ram.cell_index(), k.Trans())); \
+	  l.write('build/ci/withdrawn_macro.gds')"
+	! scripts/check_withdrawn_macro.py tests/cases/withdrawn_macro/bad.v
+	! scripts/check_withdrawn_macro.py build/ci/withdrawn_macro.gds
+	! scripts/check_withdrawn_macro.py build/ci/no_such_folder
+
+check-withdrawn: check-withdrawn-selftest
+	scripts/check_withdrawn_macro.py $(wildcard $(SLICE_RESULTS)/*.v $(SLICE_RESULTS)/*.gds \
+	  $(TOP_RESULTS)/*.v $(TOP_RESULTS)/*.gds)
+
+check-floorplan:
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --level pme_slice --db $(SLICE_RESULTS)/3_3_place_gp.odb \
+	  --config flow/pme_slice/config.mk
+
+# a node macro turned to R90 must fail, as must a missing database
+check-floorplan-selftest:
+	mkdir -p build/ci
+	printf '%s\n' 'read_db $(SLICE_RESULTS)/3_3_place_gp.odb' \
+	  'foreach inst [[ord::get_db_block] getInsts] { if {[[$$inst getMaster] isBlock]} { $$inst setPlacementStatus PLACED; $$inst setOrient R90; break } }' \
+	  'write_db build/ci/rotated_macro.odb' > build/ci/rotate_macro.tcl
+	openroad -exit -no_init build/ci/rotate_macro.tcl
+	! $(OPENROAD_PYTHON) scripts/check_floorplan.py --level pme_slice --db build/ci/rotated_macro.odb \
+	  --config flow/pme_slice/config.mk
+	! $(OPENROAD_PYTHON) scripts/check_floorplan.py --level pme_slice --db build/ci/no_such.odb \
+	  --config flow/pme_slice/config.mk
+
+ci-place: slice-global-place check-floorplan check-floorplan-selftest
+
+ci: setup check-withdrawn-selftest
+	signoff run signoff/pme_top.toml --only lock,design,bench
+	signoff run signoff/pme_slice.toml --only lock,design,bench
+	$(MAKE) ci-place
+	signoff run signoff/pme_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb
+	$(MAKE) slice-abstract ABSTRACT_SOURCE=3_place
+	$(MAKE) top-netlist
+	signoff run signoff/pme_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+	scripts/check_withdrawn_macro.py $(SLICE_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.v
+
+signoff: final check-withdrawn
+	signoff run signoff/pme_slice.toml
+	signoff run signoff/pme_top.toml
+
+clean:
+	rm -rf build/pme_slice build/pme_top build/ci

@@ -1,0 +1,261 @@
+Physical flow
+=============
+
+Both levels are built with OpenROAD-flow-scripts on the ASAP7 platform. The
+slice (``pme_slice``) is hardened once, and the top (``pme_top``) places it
+four times from an abstract of the slice. The abstract is written after the
+slice's clock tree, because a view written before it carries a clock-tree
+delay of about -1.7 ns on every arc. Continuous integration writes it from the
+placed slice, since it only needs the ports there. The Makefile drives each
+stage of each level, and every build lives under ``build/``.
+
+Platform
+--------
+
+``scripts/setup_platform.sh`` copies the ASAP7 platform of the installed flow
+to ``build/platform/asap7`` and leaves out the withdrawn ``fakeram_256x128``
+in every view (LEF, Liberty, Verilog and any list that names it). It ends with
+a search of the copy, compressed Liberty included, and fails if the name is
+still there. Every stage reads only this copy (``PLATFORM_DIR``), and running
+the script again only refreshes what changed.
+
+``scripts/check_withdrawn_macro.py`` reads netlists (module and instance
+names) and GDS files (cell names, through the KLayout module) and fails if any
+of them names the withdrawn macro, or if it is given nothing to read. The
+Makefile shows it failing on ``tests/cases/withdrawn_macro/bad.v`` and on a
+small GDS written at run time.
+
+Stages
+------
+
+====================== =========================================================
+Target                 Work
+====================== =========================================================
+``setup``              run-time platform
+``slice-synth``        Yosys with the slang front end, hierarchy kept
+``slice-floorplan``    outline, macros, pins, tap cells and power grid
+``slice-global-place`` global placement and the flow's own checks
+``slice-place``        resizing and detailed placement
+``slice-abstract``     LEF and Liberty of the slice after its tree, a corner a session
+``slice-timing``       slack of a stage (``STAGE=3_3_place_gp``) at both corners
+``top-netlist``        the top's netlist alone, with the slice as a black box
+``top-*``              the same stages for the top, which needs the abstract
+``ci``                 the continuous-integration run (``.ci/run``)
+``signoff``            both levels to GDS, then the sign-off command
+====================== =========================================================
+
+Synthesis maps for the slow corner (``CORNER = WC``). The stock adder map is
+left out, so that ABC maps the adders for delay. The slice keeps its
+hierarchy, and the top is synthesized flat with the slice as a black box.
+``DFFHQx4`` is kept out of the netlist on make's command line, since it has no
+scan twin and the platform overwrites ``DONT_USE_CELLS``. LVT is the first
+threshold voltage, so flip-flops and clock buffers are LVT, and SLVT is
+available to timing repair. The flow repairs timing at two corners (slow and
+fast), and every macro view is read at both.
+
+Clock gates are instantiated in the RTL (``pme_clock_gate``), so synthesis
+adds none. The memories reach synthesis as black boxes from their Liberty
+views, and the own models in ``sim/`` are used only by simulation.
+
+The clock tree step skips the flow's own timing repair. ``POST_CTS_TCL`` sets
+``::clock_tree_built``, reads the constraints again so that the port budgets
+count from the built tree, and then repairs timing and legalizes.
+
+Global placement ends with ``flow/hooks/post_global_place.tcl``, which fails
+the run on a supply that does not reach the grid, a constraint that matches
+nothing, an unconstrained endpoint, or a macro that is not fixed in R0, MX, MY
+or R180. At the top, the endpoints listed in ``PME_UNTIMED_ENDPOINTS`` (the
+slices' scan outputs before their chains are stitched, and the register of
+``hit_head[10]``, which the slice drives as a constant) are printed as
+warnings instead. The same hook removes the half-density blockages, which
+steer only global placement.
+
+``scripts/check_floorplan.py`` then holds the placed database and the flow
+settings to the floorplan: utilization within 2 points of the target by the
+plan's measure, no row inside a macro's 1.08 um halo, macro orientation and
+legality, node banks facing their channel, pin sides, the top routing layer
+(M6 in the slice, M7 at the top), channels between slices of at most 12 um,
+and the scan ports (8 chains in a slice, 40 at the top). The Makefile shows it
+failing on a copy with one macro turned to R90, and on a missing database.
+
+Floorplan
+---------
+
+``flow/floorplan.py`` runs inside OpenROAD on the synthesized database. It
+finds the macros by master name (and, at the top, by instance name) and the
+ports by name pattern, sizes the outline from the cell area, and writes the
+die and core, the macro placement, the pin constraints and the blockages for
+the flow. Utilization counts standard cells and macros over the core, with
+every flip-flop counted at the area of its scan twin (``SDFHx1``, 0.365 um2).
+At the top, the four slice footprints are taken out of the core first.
+
+Slice
+~~~~~
+
+The four node macros (``fakeram_256x64``, 16.72 by 42.0 um) stand two high in
+two columns, low half south, with their pin edges facing a 16 um crossbar
+channel. Their stack sets the core height at 84.24 um (312 rows), and with a
+margin of 0.54 um the slice is 85.32 um tall. The width follows from the
+first synthesis:
+
+================================ ==========
+Item                             Value
+================================ ==========
+Cells                            49,278
+Flip-flops                       7,809
+Cell area, scan flops counted    6,677 um2
+Macro area (12 macros)           4,345 um2
+Core at 52%                      251.64 by 84.24 um
+Die                              253.80 by 85.32 um
+================================ ==========
+
+The root tables stand against the back of the west bank column, lane 0 south
+and lane 1 north. The staging buffer stands 10 um inside the west edge with
+its pins facing the port registers, and the class maps of each lane stand at
+that lane's edge of the slice with their pins facing east. A half-density
+strip, 3 um deep, is kept in front of the pin edge of every macro, to leave
+room for the hold buffers that the macros' inputs need at every corner.
+
+All signal pins are on the west edge on M4 and M6, grouped by interface
+(``hit_``, ``evt_``, ``ctx_``, ``seg_``, ``tbl_``, then reset and test) in that
+order from the south. ``core_clk`` is on the north edge at mid-width.
+
+Top
+~~~
+
+The slices form a column at the east edge of the core, slice 0 at the south,
+with 2.7 um channels between them. Slices 1 and 3 are mirrored north to south
+(MX), so that the clock pins of slices 0 and 1, and of 2 and 3, meet in the
+channel between them. A soft blockage keeps ordinary cells out of each
+channel, which then holds only routing, clock buffers and repeaters. The top
+strip west of the slices holds the top's logic and macros:
+
+* the two flow-context tables (``fakeram7_2048x39``, 20.33 by 166.6 um) in the
+  north half, flush with the north and west edges, the west one MY and the
+  east one R0, so that their pins face each other across an 8 um channel;
+* the match list in the south half, beside the expander, with its pins west;
+* the report FIFO 10 um inside the west edge, just south of the middle, with
+  its pins toward the report pins.
+
+Ingress and report pins are in the middle of the west edge, the APB, reset,
+test and scan pins on the south edge, and ``core_clk`` at the northeast
+corner. The outline follows from the slice height, the channels and the top's
+own area at 50%.
+
+Clocking
+--------
+
+``core_clk`` enters at the northeast corner and ``apb_clk`` on the south edge.
+Each slice's clock pin is at the middle of its north edge, or of its south
+edge when it is mirrored, so the top's tree reaches two slices from each
+channel tap. The tree is built by the flow's tool with its default buffers.
+The specification's limits on the tree (595 ps insertion, 100 ps skew across
+the levels) are held by the sign-off configuration and by the flat timing
+run, which come after routing.
+
+Power grid
+----------
+
+The slice has M1 and M2 rails on every row, M5 straps (0.12 um) and M6 straps
+(0.288 um), both at 5.4 um for each net, and its M6 straps are its supply
+pins. The SRAMs' M4 supply rails are reached by the M5 straps that cross them.
+The top adds the same grid over its own cells, M7 straps (0.544 um at 5.4 um)
+over everything, landing on the slices' M6 straps, and an M8 and M9 mesh
+(1.6 um straps, 10 um for each net). The vias from M6 to M7 and from M8 to M9
+are given a cut pitch of 0.078 and 0.114 um, because the default arrays break
+the V6 and V8 spacing rules. The supply bumps of each rail are 40 um apart,
+and their feed points are the M9 straps under each 16 um pad.
+
+Drop estimate
+~~~~~~~~~~~~~
+
+The estimate uses 3 mW for each SRAM and 6 mW for each ``fakeram7_2048x39``,
+1 uW a cell for the logic at 1 GHz, and the platform's wire and via
+resistances (0.70 V, typical corner). A slice then draws 36 mW in its SRAMs
+and about 49 mW in its logic, or 121 mA for each rail. The limit is 0.6% of
+the supply (4.2 mV) in a slice and 2.4% (16.8 mV) from the bumps to the slice
+pins and the top's cells.
+
+==================================== ========= ======================
+Path                                 Drop (mV) Basis
+==================================== ========= ======================
+M1 and M2 rails between M5 straps    0.22      4.1 uA/um2, 5.4 um span
+vias from M2 to M5                   0.55      12 uA a crossing
+M5 strap between M6 straps           0.31      5.4 um span
+vias from M5 to M6                   0.70      120 uA a crossing
+M6 strap between M7 straps           0.10      5.4 um span
+**slice logic, total**               **1.9**   limit 4.2
+SRAM M4 rails and vias to M5         0.39      6.1 uA/um2 over a macro
+M5 over a macro, vias to M6, M6      1.67
+**slice SRAM, total**                **2.1**   limit 4.2
+M8 and M9 mesh around a bump         1.6       7.6 mA a bump, 2.5 ohm a square
+M7 straps, vias M6 to M9             0.9
+**top, total**                       **2.5**   limit 16.8
+==================================== ========= ======================
+
+The sum of the two levels is about 4.6 mV, or 0.7% of the supply. The
+sign-off command computes the drop again from the simulated workload and the
+same SRAM figures.
+
+Constraints
+-----------
+
+The constraints are written in ps and fF, one file for each mode and level
+(``flow/LEVEL/func.sdc`` and ``shift.sdc``), arranged by clock and interface.
+The flow reads the functional file. Port budgets count from the mean clock
+arrival at the registers (``at_mean_arrival`` from the sign-off command's
+``sdc.tcl``), and every port has a ``BUFx4_ASAP7_75t_L`` driver and a 5 fF
+load. Every mode has 30 ps of setup and 8 ps of hold uncertainty, 5% early and
+late derates on cells and nets, and 10% on the SRAMs, whose views are typical
+only.
+
+============== =============== ==========================================
+Level and mode Clocks          Ports
+============== =============== ==========================================
+slice, func    core_clk 1.0 ns every port 250 ps each way
+slice, shift   core_clk 5.0 ns scan ports 2.5 ns, others 250 ps
+top, func      core_clk 1.0 ns ingress 450 ps, reports 400 ps, APB 4.0 ns
+               apb_clk 10 ns
+top, shift     both 5.0 ns     every data port 2.0 ns each way
+============== =============== ==========================================
+
+``test_mode`` is held at 0 in the functional mode and at 1 in shift.
+``scan_en`` is held at 0 in the functional mode only at sign-off, so that the
+flow also repairs hold on shift paths. In shift the resets are held inactive.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+Every slice port is driven by a flip-flop and captured by a flip-flop, and the
+top's register stage for each slice sits beside its pins. Outside the slice, a
+path therefore has a flip-flop's clock-to-output (about 50 ps at the slow
+corner, derated), up to 20 ps of wire and buffering to the pin, and up to
+100 ps of clock skew between the levels. A budget of 250 ps covers these with
+80 ps to spare and leaves the slice 720 ps after uncertainty, far more than
+the path from a pin to its first flip-flop needs. Outputs are budgeted alike,
+since the top's capture flip-flop needs about 25 ps of setup behind the same
+wire and skew. The minimum delays are zero, so hold is repaired inside the
+slice against a flip-flop at the pin.
+
+In shift, the chains pass the top unregistered from the top's scan ports,
+which have 2.0 ns outside. Half of the 5.0 ns period (2.5 ns) is given to the
+slice, which leaves 0.5 ns for the wires across the top.
+
+Exceptions
+~~~~~~~~~~
+
+Each reset pin enters its own two-flop synchronizer, so the path from the pin
+is held to one ``core_clk`` period with ``set_max_delay -ignore_clock_latency``
+and its hold check is dropped. The APB bridge crosses between ``apb_clk`` and
+``core_clk`` through two-flop synchronizers for the request, the acknowledge
+and the core-ready flag, and holds the address, data and response stable while
+they are up. Paths between the two clocks are therefore held to 1.0 ns in
+each direction, without a hold check. There are no false paths or clock
+groups.
+
+Runs
+----
+
+The run records are in ``runs/``. Figures after placement rest on the SRAMs'
+typical-only views and, at the top, on the abstract of the placed slice, so
+they are estimates.

@@ -1,0 +1,14 @@
+export DESIGN_NAME = pme_slice
+export DESIGN_NICKNAME = pme_slice
+export PME_SRAMS = fakeram_256x64 fakeram7_256x32 fakeram_32x46 fakeregfile_128x64
+
+include $(dir $(lastword $(MAKEFILE_LIST)))/../common.mk
+
+export VERILOG_FILES = $(sort $(wildcard $(PME_ROOT)/rtl/*.sv))
+export SDC_FILE = $(PME_ROOT)/flow/pme_slice/func.sdc
+
+# floorplan and power grid
+export PDN_TCL = $(PME_ROOT)/flow/pme_slice/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export PLACE_DENSITY = 0.62

@@ -1,0 +1,29 @@
+export DESIGN_NAME = pme_top
+export DESIGN_NICKNAME = pme_top
+export PME_SRAMS = fakeram7_2048x39 fakeregfile_64x64
+
+include $(dir $(lastword $(MAKEFILE_LIST)))/../common.mk
+
+# the slice is hardened once and placed four times from its own abstract
+export PME_SLICE_VIEWS = $(PME_ROOT)/build/pme_slice/abstract
+export ADDITIONAL_LEFS += $(PME_SLICE_VIEWS)/pme_slice.lef
+export SLOW_LIB_FILES += $(PME_SLICE_VIEWS)/pme_slice_slow.lib
+export FAST_LIB_FILES += $(PME_SLICE_VIEWS)/pme_slice_fast.lib
+export SYNTH_BLACKBOXES = pme_slice
+export SYNTH_CANONICALIZE_TCL = $(PME_ROOT)/flow/hooks/slice_instances.tcl
+# flat, because keeping hierarchy needs an area for the black box
+export SYNTH_HIERARCHICAL = 0
+# the front end reads the slice's RTL as well, so its SRAMs must be known too
+export ADDITIONAL_LIBS += $(foreach name,fakeram_256x64 fakeram7_256x32 fakeram_32x46 fakeregfile_128x64,$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+export VERILOG_FILES = $(sort $(wildcard $(PME_ROOT)/rtl/*.sv))
+export SDC_FILE = $(PME_ROOT)/flow/pme_top/func.sdc
+
+# floorplan and power grid
+export PDN_TCL = $(PME_ROOT)/flow/pme_top/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PLACE_DENSITY = 0.60
+# the slices' chains are stitched later, and until then their scan outputs are tied low and have no arc
+export PME_UNTIMED_ENDPOINTS = scan_out?8? scan_out?9? scan_out?[1-3][0-9]?
+export PRE_FINAL_REPORT_TCL = $(PME_ROOT)/flow/hooks/upper_metal_rc.tcl
