@@ -23,10 +23,11 @@ OPENROAD_PYTHON = openroad -python -exit -threads $(NUM_CORES)
 
 all: final
 
-setup: build/platform/asap7/config.mk
+setup: build/platform/ready
 
-build/platform/asap7/config.mk: scripts/setup_platform.sh
+build/platform/ready: scripts/setup_platform.sh
 	scripts/setup_platform.sh
+	touch $@
 
 # slice
 
@@ -37,7 +38,7 @@ build/pme_slice/floorplan/outline.mk: $(SLICE_RESULTS)/1_synth.odb flow/floorpla
 	$(OPENROAD_PYTHON) flow/floorplan.py --level pme_slice --db $< --out build/pme_slice/floorplan
 	$(SLICE_FLOW) clean_floorplan clean_place
 
-$(SLICE_RESULTS)/1_synth.odb: build/platform/asap7/config.mk
+$(SLICE_RESULTS)/1_synth.odb: build/platform/ready
 	$(SLICE_FLOW) synth
 
 slice-floorplan: build/pme_slice/floorplan/outline.mk
@@ -88,7 +89,7 @@ build/pme_top/floorplan/outline.mk: $(TOP_RESULTS)/1_synth.odb flow/floorplan.py
 	$(OPENROAD_PYTHON) flow/floorplan.py --level pme_top --db $< --out build/pme_top/floorplan
 	$(TOP_FLOW) clean_floorplan clean_place
 
-$(TOP_RESULTS)/1_synth.odb: build/platform/asap7/config.mk $(SLICE_VIEWS)/pme_slice.lef
+$(TOP_RESULTS)/1_synth.odb: build/platform/ready $(SLICE_VIEWS)/pme_slice.lef
 	$(TOP_FLOW) synth
 
 $(SLICE_VIEWS)/pme_slice.lef:
@@ -158,8 +159,8 @@ check-floorplan-selftest:
 ci-place: slice-global-place check-floorplan check-floorplan-selftest
 
 ci: setup check-withdrawn-selftest
-	signoff run signoff/pme_top.toml --only lock,design,bench
-	signoff run signoff/pme_slice.toml --only lock,design,bench
+	signoff run signoff/pme_top.toml --only lock,design,bench,mutants --out build/ci/signoff_top
+	signoff run signoff/pme_slice.toml --only lock,design,bench,mutants --out build/ci/signoff_slice
 	$(MAKE) ci-place
 	signoff run signoff/pme_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb
 	$(MAKE) slice-abstract ABSTRACT_SOURCE=3_place

@@ -72,6 +72,19 @@ output_ns = [0.0, 0.25]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "core_clk"
+modes = ["shift"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
