@@ -12,17 +12,37 @@ and in `signoff/pending`.
 
 ## Targets
 
+Figures after placement are estimates: the clocks are ideal or only the
+slice's tree is built, the parasitics are placement estimates, and the SRAM
+views are typical only. Each figure names the run record in `runs/` that gave
+it.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk | 1.0 GHz | not yet measured | |
-| Bytes per cycle, no contention | 16.0 | not yet measured | |
-| Step loop | 4 cycles | not yet measured | |
-| SLVT share | at most 25% | not yet measured | |
-| Starting utilization | 52% slice, 50% top | not yet measured | |
-| Clock insertion and skew | 595 ps, 100 ps | not yet measured | |
-| Static IR drop | 3% per rail | not yet measured | |
+| Bytes per cycle, no contention | at least 16.0 | 16.000 | bench `test=workload`, `runs/rtl-workload-rate.rst` |
+| Bytes per cycle, 95% off-root steps | stated only | 11.1 | bench `test=offroot` |
+| Step loop | at most 4 cycles | 4 | bench `test=steploop` |
+| core_clk 1.0 GHz, slice | WNS at least 0 | +38 ps placed, +0.2 ps after its clock tree (slow corner) | `runs/slice_global_place.rst` |
+| core_clk 1.0 GHz, top | WNS at least 0 | top-internal paths met at global placement; slice-boundary paths not yet timed against a post-tree slice view | `runs/top_global_place.rst` |
+| SLVT share | at most 25% of cells | 11.7% (slice, placed) | `runs/slice_global_place.rst` |
+| Starting utilization | 52% slice, 50% top | 51.4%, 50.1% | `runs/slice_global_place.rst`, `runs/top_global_place.rst` |
+| Outline | about 1.5:1 | 1.05:1 (335 by 352 um) | `runs/slice_first_synthesis.rst` |
+| Clock insertion and skew | 595 ps, 100 ps | not measured | |
+| Static IR drop | 3% per rail | not measured | |
+| Cells | about 110,000 | 227,292 | `runs/lanes-choice.rst` |
+
+Placement and routing of the top, the clock trees, scan, the power-grid
+analysis, GDS and the whole sign-off have not been run. What is open stands
+in `signoff/pending`.
 
 ## Layout
+
+![Slice after placement](runs/pme_slice_place.png)
+
+The slice after placement: staging buffers by the west edge, class maps and
+root tables beside the lanes, node banks to the east.
+
+## Use
 
 ```
 make setup        # run-time copy of the ASAP7 platform without the withdrawn macro
