@@ -346,7 +346,8 @@ with 1-beat segments only about 12.3 (RTL simulation, run record
 When both lanes of a slice read one node bank in the same cycle, the lane that
 lost the previous conflict in the same interleave slot wins and the other
 replays its step four cycles later. Traffic that keeps both lanes off the root loses about a
-quarter of the slots to conflicts: about 12 bytes per cycle at ``LANES = 2``.
+quarter of the slots to conflicts: about 12 bytes per cycle at ``LANES = 2``
+by that count, and 11.1 in the testbench's off-root run (``test=offroot``).
 Each extra record of a chained node costs one more pass of that context.
 
 The step loop of one context, from one byte pair to the next of the same
