@@ -10,6 +10,11 @@ occurrence with its flow and end offset. Four identical match slices
 The design is not signed off. The state of each target is in the table below
 and in `signoff/pending`.
 
+![Slice after placement](runs/pme_slice_place.png)
+
+The slice after placement: staging buffers by the west edge, class maps and
+root tables beside the lanes, node banks to the east.
+
 ## Targets
 
 Figures after placement are estimates: the clocks are ideal or only the
@@ -34,13 +39,6 @@ it.
 Placement and routing of the top, the clock trees, scan, the power-grid
 analysis, GDS and the whole sign-off have not been run. What is open stands
 in `signoff/pending`.
-
-## Layout
-
-![Slice after placement](runs/pme_slice_place.png)
-
-The slice after placement: staging buffers by the west edge, class maps and
-root tables beside the lanes, node banks to the east.
 
 ## Use
 
