@@ -72,11 +72,14 @@ Plusargs                   Case         Checks
 ``+test=smoke``            smoke        reports, counters, flow contexts read back
 ``+test=workload``         workload     ``in_tvalid`` held high; reports, counters; rate of at
                                         least 16 bytes per cycle
-``+test=offroot``          offroot      ``in_tvalid`` held high; reports, counters; rate measured
+``+test=offroot``          offroot,     ``in_tvalid`` held high; reports, counters; rate measured;
+                           crowd        then 24 flows per slice off the root, whose segments come
+                                        in random order; reports, counters, flow contexts
 ``+test=steploop``         steploop     reports, counters; step loop at most 4 cycles
 ``+test=chain``            chain,       reports, counters; ``CONFLICTS`` and ``CHAINS`` nonzero;
-                           starve       eight flows of one slice that contend for one bank in
-                                        every slot end within a quarter of their run of each other
+                           starve,      eight flows of one slice that contend for one bank in
+                           starve_odd   every slot end within a quarter of their run of each
+                                        other, on bank 0 (starve) and on bank 1 (starve_odd)
 ``+test=handover``         handover     the gap from segment A to segment B of a flow grows by one
                                         cycle per flow, from 0 to 40; reports, counters
 ``+test=segments +seed=7`` segments     random gaps of 0 to 3 cycles before half the beats;
@@ -91,7 +94,7 @@ Plusargs                   Case         Checks
 ``+test=violations``       violations   see below
 ========================== ============ ==========================================================
 
-All runs together take about 4 seconds of wall time, with a 400 us watchdog
+All runs together take about 7 seconds of wall time, with a 400 us watchdog
 on simulated time in each.
 
 Credits
@@ -107,6 +110,27 @@ compared. The same traffic is sent again and, after 2,000 cycles of
 backpressure with every buffer full, a minimum core reset is applied. After
 the restart the sequence is repeated, and the counters and the flow contexts
 of the twelve flows are checked at the end.
+
+Two more sequences follow on cleared contexts, each with ``rpt_tready`` low
+until 300 cycles after its last beat. Six flows send 128-byte segments that
+report on every byte (``ab`` repeated), so their contexts stall at once, and
+single-beat successors of those flows then wait behind them.
+
+1. Waiting slots. Three more flows keep the other two contexts busy, one with
+   a segment that finishes without a report and two that stall on their first
+   pair. After 300 cycles two new flows each send one segment. Both must be
+   matched once the reports are released, with every slot but two occupied
+   while they wait.
+2. Slow successor. A context takes the only word of a one-beat segment of a
+   new flow and stalls on its last pair, with every slot occupied. A segment
+   without reports sent just before it finishes and frees one slot, and after
+   400 cycles the flow's next segment of eight beats arrives into that slot.
+   The context must wait for the last beat before it continues, so all 128
+   bytes are matched.
+
+Last, 800 segments of one to four bytes go to the twelve flows at random with
+``rpt_tready`` high, so that two lanes often end segments in the same cycle.
+Reports, counters and the flow contexts of the twelve flows are then checked.
 
 Resets
 ~~~~~~
@@ -156,9 +180,18 @@ APB error cases are checked by the response and by the absence of any effect:
   with ``apb_pstrb`` ``4'b0001`` that would clear ``RUN``. ``TBL_ADDR`` must
   not advance, and the refused table write must not appear.
 
-Every table word of the case is read back from slice 0 and copy 0, and one
-class map word and one root entry from every slice and copy. A write to
-``ERRORS`` or ``BEATS`` must clear that counter.
+Every table word of the case is read back from slice 0 and copy 0. Then, in
+every slice and for copies 0 to 7, one nonzero class map word and one nonzero
+root entry are read, which must return the table's value for a copy that the
+slice has and zero for any other. The refused table write while running is
+aimed at a match list word that the case wrote. A write to ``ERRORS`` or
+``BEATS`` must clear that counter.
+
+Last, ``RUN`` is cleared after the first beat of a segment of twelve full
+beats, 40 cycles apart, whose twelfth beat alone carries ``in_tlast``. The
+segment ends with its eighth beat, so exactly eight beats must be taken and
+``in_tready`` must then stay low. After ``RUN`` is set again the rest is
+matched as a new segment, and ``ERRORS`` must read 1.
 
 Figures
 -------
@@ -199,3 +232,38 @@ Known misses and open points
   2^32, offsets beyond the 2^21 wrap in ``case`` traffic, ``test_mode``,
   ``scan_en`` and the scan chains are not exercised here. ``in_tready`` is
   not checked for independence from ``in_tvalid``.
+
+Mutants that the ports cannot show
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutants below survive every run. Each changes only timing inside the
+block, a value that is overwritten before it is used, or an order that the
+interface leaves free, so no check at the ports can catch it in a zero-delay
+simulation.
+
+=============================================== ==========================================
+Mutant                                          Reason
+=============================================== ==========================================
+staging macro write clock inverted              the write lands half a cycle early, and no
+(``pme_stage_ram``)                             staging word is read in the cycle in which
+                                                it is written, so every read is unchanged
+``bank_read`` set instead of cleared by reset   the bank register loads during reset, and
+(``pme_slice``)                                 a lane takes it only in the cycle after a
+                                                read granted to that lane
+``s3_valid`` not reset (``pme_lane``)           it copies ``s2_valid``, which is reset, so
+                                                it is clear two cycles into a reset of the
+                                                minimum length
+a context with an unfinished successor takes    the successor receives the end context at
+another ready segment (``pme_slot_table``,      the hand-over and is bound like a fresh
+``bind_any``)                                   segment, so reports, contexts and counters
+                                                are the same, and only the order in which
+                                                one slice serves different flows changes
+no bypass into the head of a context request    a request waits one more cycle in the
+buffer (``pme_buffer``)                         top's buffer at the same throughput, and no
+                                                context latency is specified
+staging read rotation forced to 1 or 2          with two lanes, value 2 gives the same lane
+(``pme_slice``, ``fetch_favored``)              order as 0, so the rotation is unchanged
+slice of a table read loaded in the cycles      ``TBL_ADDR`` cannot change during an access,
+after the access starts instead of at its       and the slice answers three cycles later at
+start (``pme_table_access``, ``read_slice``)    the earliest, so the same slice is selected
+=============================================== ==========================================

@@ -310,15 +310,46 @@ def reset(rng):
     return compiled, beats, "traffic to interrupt with resets", ()
 
 
+def contend(rng):
+    flows = [flow for flow in pick_flows(rng, 8) if slice_of(flow) == 1]
+    pieces = {flow: [b"a" * 128] * 3 + [b"a" * 127 + b"b"] for flow in flows}
+    return round_robin(flows, pieces)
+
+
 def starve(rng):
     # every step of every flow reads the record of state aaaa, so both lanes want one bank in every slot
     compiled = compile_patterns(patterns_of(rng, [b"aaaab"]))
-    flows = [flow for flow in pick_flows(rng, 8) if slice_of(flow) == 1]
-    pieces = {flow: [b"a" * 128] * 3 + [b"a" * 127 + b"b"] for flow in flows}
-    beats = round_robin(flows, pieces)
+    beats = contend(rng)
     notes = [("layout", "8 flows of one slice, 511 bytes of a then b each; fair arbitration ends them together"),
              ("slice", 1)]
     return compiled, beats, "bank arbitration fairness between the contexts of one slice", notes
+
+
+def starve_odd(rng):
+    # the same contention on bank 1, where the loop state aaaaa has an odd record address
+    compiled = compile_patterns(patterns_of(rng, [b"aaaaab"]))
+    beats = contend(rng)
+    notes = [("layout", "8 flows of one slice, 511 bytes of a then b each; fair arbitration ends them together"),
+             ("slice", 1)]
+    return compiled, beats, "bank arbitration fairness on bank 1", notes
+
+
+def crowd(rng):
+    # more flows than contexts, so that contexts often switch to a fresh flow away from the root
+    texts = [b"a" * 9, b"b" * 10] + [letters(rng, b"ab", rng.randint(5, 12)) for _ in range(6)]
+    compiled = compile_patterns(patterns_of(rng, texts), alternate=True)
+    flows = pick_flows(rng, 24)
+    pieces = {}
+    for flow in flows:
+        sizes = [rng.randint(1, 48) for _ in range(6)]
+        pieces[flow] = cut(letters(rng, b"ab", sum(sizes)), sizes)
+    order = [flow for flow in flows for _ in pieces[flow]]
+    rng.shuffle(order)
+    beats = []
+    for flow in order:
+        beats += beats_for(flow, pieces[flow].pop(0))
+    notes = [("layout", "24 flows per slice, six segments of 1 to 48 bytes each, flows in random order")]
+    return compiled, beats, "segment switches between flows off the root", notes
 
 
 BUILDERS = {
@@ -334,6 +365,8 @@ BUILDERS = {
     "violations": (violations, 10),
     "reset": (reset, 11),
     "starve": (starve, 12),
+    "starve_odd": (starve_odd, 13),
+    "crowd": (crowd, 14),
 }
 
 
@@ -358,8 +391,14 @@ def check(name, words_out, counts, summary):
             raise CaseError("handover: not exactly one report per flow")
     if name == "onebyte" and len(fields) != summary["bytes"]:
         raise CaseError("onebyte: not one report per byte")
-    if name == "starve" and len(fields) != 8:
-        raise CaseError("starve: not one report per flow")
+    if name in ("starve", "starve_odd") and len(fields) != 8:
+        raise CaseError(f"{name}: not one report per flow")
+    if name == "starve" and counts.bank_reads[1]:
+        raise CaseError("starve: a node read from bank 1")
+    if name == "starve_odd" and counts.bank_reads[0] > counts.node_steps // 100:
+        raise CaseError("starve_odd: node reads not on bank 1")
+    if name == "crowd" and counts.node_steps < 0.9 * counts.steps:
+        raise CaseError("crowd: fewer than 90% of steps start off the root")
     if name == "violations" and summary["errors"] != ROUNDS * 7:
         raise CaseError(f"violations: {summary['errors']} errors")
 

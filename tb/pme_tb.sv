@@ -751,6 +751,26 @@ module pme_tb;
     return int'(spacings[spacings.size() / 2]);
   endfunction
 
+  // a further case in the same run; counters carry on from the first
+  task automatic play_case(string name);
+    bit [11:0] flows [$];
+    int earlier_segments = reference.segments;
+    read_case(name);
+    load_case_tables(0);
+    clear_contexts();
+    load_case_tables(1);
+    start_matcher();
+    queue_beats(case_beats, 1);
+    wait_drained(50000);
+    stop_matcher();
+    check_counters(reference.errors);
+    if (reference.segments - earlier_segments != case_count("segments", 0))
+      fail($sformatf("case.txt gives %0d segments, the ingress rules give %0d", case_count("segments", 0),
+                     reference.segments - earlier_segments));
+    case_flows(flows);
+    check_contexts(flows);
+  endtask
+
   // runs
   task automatic run_plain(string name, longint limit);
     bit [11:0] flows [$];
@@ -784,6 +804,7 @@ module pme_tb;
     void'(window_rate("offroot_bytes_per_cycle"));
     stop_matcher();
     check_counters(case_count("errors", 0));
+    play_case("crowd");
   endtask
 
   task automatic run_steploop();
@@ -814,17 +835,19 @@ module pme_tb;
       fail("no bank conflict counted");
     if (chains == 0)
       fail("no chained pass counted");
-    check_fairness();
+    check_fairness("starve");
+    check_fairness("starve_odd");
   endtask
 
-  // eight flows of one slice want one bank in every slot. with per-slot last-loser arbitration
-  // each context wins at least every other attempt, so no flow can end far behind the others
-  task automatic check_fairness();
+  // eight flows of one slice want one bank in every slot (bank 0 in starve, bank 1 in starve_odd).
+  // with per-slot last-loser arbitration each context wins at least every other attempt, so no
+  // flow can end far behind the others
+  task automatic check_fairness(string name);
     longint start;
     longint finish [int];
     longint first_end = -1;
     longint last_end = -1;
-    read_case("starve");
+    read_case(name);
     load_case_tables(0);
     clear_contexts();
     start_matcher();
@@ -843,8 +866,8 @@ module pme_tb;
       if (finish[flow] > last_end)
         last_end = finish[flow];
     end
-    note($sformatf("%0d flows of one slice ended between cycles %0d and %0d after the start",
-                   finish.num(), first_end - start, last_end - start));
+    note($sformatf("%s: %0d flows of one slice ended between cycles %0d and %0d after the start",
+                   name, finish.num(), first_end - start, last_end - start));
     if (finish.num() < 2 || 4 * (last_end - first_end) > last_end - start)
       fail("bank arbitration let some flows of one slice fall far behind");
     stop_matcher();
@@ -948,6 +971,45 @@ module pme_tb;
     end
   endfunction
 
+  function automatic void tiny_traffic(bit [11:0] flows [$], bit [7:0] alphabet [$], int count, ref beat_t beats [$]);
+    beats.delete();
+    for (int i = 0; i < count; i++) begin
+      beat_t item;
+      int size = 1 + random_below(4);
+      item.flow = flows[random_below(flows.size())];
+      item.keep = 16'((32'd1 << size) - 1);
+      item.last = 1;
+      item.gap = 0;
+      item.data = '0;
+      for (int j = 0; j < size; j++)
+        item.data[8 * j +: 8] = alphabet[random_below(alphabet.size())];
+      beats.push_back(item);
+    end
+  endfunction
+
+  // one segment of text, full beats and a last beat from byte 0, with a gap before its first beat
+  function automatic void add_segment(ref beat_t beats [$], input bit [11:0] flow, input string text, input int gap);
+    for (int start = 0; start < text.len(); start += 16) begin
+      beat_t item;
+      int size = text.len() - start < 16 ? text.len() - start : 16;
+      item.flow = flow;
+      item.keep = 16'((32'd1 << size) - 1);
+      item.last = start + 16 >= text.len();
+      item.gap = start == 0 ? gap : 0;
+      item.data = '0;
+      for (int j = 0; j < size; j++)
+        item.data[8 * j +: 8] = text[start + j];
+      beats.push_back(item);
+    end
+  endfunction
+
+  function automatic string repeated(string piece, int count);
+    string text = "";
+    for (int i = 0; i < count; i++)
+      text = {text, piece};
+    return text;
+  endfunction
+
   task automatic hold_reports(int cycles, longint start);
     longint earlier;
     ready_mode = 0;
@@ -1021,6 +1083,70 @@ module pme_tb;
     stop_matcher();
     check_counters(0);
     check_contexts(flows);
+
+    clear_contexts();
+    start_matcher();
+    check_waiting_slots(flows);
+    check_slow_successor(flows);
+
+    // segments of one to four bytes, so that segment ends of both lanes often meet in one cycle
+    tiny_traffic(flows, alphabet, 800, beats);
+    queue_beats(beats, 0);
+    wait_drained(50000);
+    stop_matcher();
+    check_counters(0);
+    check_contexts(flows);
+  endtask
+
+  task automatic release_reports();
+    for (int wait_cycles = 0; wait_cycles < 20000 && (source_queue.size() > 0 || presenting); wait_cycles++)
+      @(posedge core_clk);
+    repeat (300) @(posedge core_clk);
+    ready_mode = 1;
+    wait_drained(20000);
+  endtask
+
+  // six flows with a report on every byte stall under report backpressure, with successors queued
+  // behind them, while three segments keep the other two contexts busy. two fresh segments then
+  // wait, with all slots but two occupied, and must still be served once the reports are released
+  task automatic check_waiting_slots(bit [11:0] flows [$]);
+    beat_t beats [$];
+    string dense = repeated("ab", 64);
+    string short_dense = repeated("ab", 8);
+    ready_mode = 0;
+    for (int i = 0; i < 6; i++)
+      add_segment(beats, flows[i], dense, 0);
+    add_segment(beats, flows[0], short_dense, 200);
+    add_segment(beats, flows[1], short_dense, 0);
+    add_segment(beats, flows[6], repeated("x", 16), 0);
+    add_segment(beats, flows[2], short_dense, 0);
+    add_segment(beats, flows[7], dense, 0);
+    add_segment(beats, flows[8], dense, 0);
+    add_segment(beats, flows[3], short_dense, 0);
+    add_segment(beats, flows[9], short_dense, 300);
+    add_segment(beats, flows[10], short_dense, 0);
+    queue_beats(beats, 0);
+    release_reports();
+  endtask
+
+  // a context stalls on the last pair of a one-beat segment and waits for the flow's next segment,
+  // which arrives over eight beats into the only free slot. it must not start that segment before
+  // its last beat
+  task automatic check_slow_successor(bit [11:0] flows [$]);
+    beat_t beats [$];
+    string dense = repeated("ab", 64);
+    string short_dense = repeated("ab", 8);
+    ready_mode = 0;
+    for (int i = 0; i < 6; i++)
+      add_segment(beats, flows[i], dense, 0);
+    for (int i = 0; i < 7; i++)
+      add_segment(beats, flows[i % 6], short_dense, i == 0 ? 200 : 0);
+    add_segment(beats, flows[6], repeated("x", 16), 0);
+    add_segment(beats, flows[1], short_dense, 0);
+    add_segment(beats, flows[7], {repeated("x", 14), "ab"}, 0);
+    add_segment(beats, flows[7], dense, 400);
+    queue_beats(beats, 0);
+    release_reports();
   endtask
 
   // resets
@@ -1284,12 +1410,14 @@ module pme_tb;
     apb_write(ADDR_TBL_DATA, 32'h0, APB_ERROR);
   endtask
 
-  // every word written, from slice 0, then one class map word and one root entry from each slice and copy
+  // every word written, from slice 0, then one nonzero class map word and root entry from each slice and copy
   task automatic check_table_readback();
     logic [31:0] data;
     bit written [int];
     int next_key = -1;
     int copies = 2 * lane_count;
+    int class_words [$];
+    int root_entries [$];
     foreach (case_tables[i])
       if (case_tables[i].table_id < 4)
         written[(case_tables[i].table_id << 16) | case_tables[i].index] = 1;
@@ -1304,20 +1432,34 @@ module pme_tb;
         fail($sformatf("table %0d index %0d reads 0x%08h, expected 0x%08h", table_id, index, data,
                        reference.table_read(table_id, index)));
     end
+    foreach (reference.class_map[index])
+      if (reference.class_map[index] != 0)
+        class_words.push_back(index);
+    foreach (reference.root[index])
+      if (reference.root[index][18:0] != 0)
+        root_entries.push_back(index);
+    if (class_words.size() == 0 || root_entries.size() == 0) begin
+      fail("case has no nonzero class map word or root entry to read back");
+      return;
+    end
+
+    // copies beyond the slice's lanes read as zero
     for (int slice = 0; slice < 4; slice++) begin
-      for (int copy = 0; copy < copies; copy++) begin
-        int index = (7 * slice + 3 * copy) % 32;
+      for (int copy = 0; copy < 8; copy++) begin
+        int index = class_words[(7 * slice + 3 * copy) % class_words.size()];
+        bit [31:0] wanted = copy < copies ? reference.class_map[index] : '0;
         apb_write(ADDR_TBL_ADDR, (copy << 24) | (slice << 20) | index);
         apb_read(ADDR_TBL_DATA, data);
-        if (data != reference.class_map[index])
-          fail($sformatf("class map %0d in slice %0d copy %0d reads 0x%08h", index, slice, copy, data));
-        if (copy < lane_count) begin
-          index = (37 * slice + 101 * copy + 5) % 256;
-          apb_write(ADDR_TBL_ADDR, (copy << 24) | (slice << 20) | (1 << 16) | index);
-          apb_read(ADDR_TBL_DATA, data);
-          if (data != reference.table_read(1, index))
-            fail($sformatf("root entry %0d in slice %0d copy %0d reads 0x%08h", index, slice, copy, data));
-        end
+        if (data != wanted)
+          fail($sformatf("class map %0d in slice %0d copy %0d reads 0x%08h, expected 0x%08h", index, slice, copy,
+                         data, wanted));
+        index = root_entries[(37 * slice + 101 * copy + 5) % root_entries.size()];
+        wanted = copy < lane_count ? reference.table_read(1, index) : '0;
+        apb_write(ADDR_TBL_ADDR, (copy << 24) | (slice << 20) | (1 << 16) | index);
+        apb_read(ADDR_TBL_DATA, data);
+        if (data != wanted)
+          fail($sformatf("root entry %0d in slice %0d copy %0d reads 0x%08h, expected 0x%08h", index, slice, copy,
+                         data, wanted));
       end
     end
   endtask
@@ -1326,6 +1468,7 @@ module pme_tb;
     logic [31:0] data;
     logic [31:0] status;
     bit [11:0] flows [$];
+    int refused_index = -1;
     int last_table = -1;
     int last_index = -1;
 
@@ -1362,8 +1505,11 @@ module pme_tb;
     case_flows(flows);
     check_contexts(flows);
 
-    // while running
-    apb_write(ADDR_TBL_ADDR, 32'h0003_0002);
+    // while running, with TBL_ADDR on a match list word that the case wrote
+    foreach (case_tables[i])
+      if (case_tables[i].table_id == 3 && case_tables[i].index % 2 == 0 && refused_index < 0)
+        refused_index = case_tables[i].index;
+    apb_write(ADDR_TBL_ADDR, (3 << 16) | refused_index);
     start_matcher();
     queue_beats(case_beats, 1);
     apb_read(ADDR_TBL_DATA, data, APB_ERROR);
@@ -1372,19 +1518,45 @@ module pme_tb;
     apb_write(ADDR_CTRL, 32'h0, APB_ERROR, 4'b0001);
     apb_write(ADDR_ID, 32'h0, APB_ERROR);
     expect_register(ADDR_CTRL, 32'h1);
-    expect_register(ADDR_TBL_ADDR, 32'h0003_0002);
+    expect_register(ADDR_TBL_ADDR, (3 << 16) | refused_index);
     finish_case(50000);
     check_contexts(flows);
-    apb_write(ADDR_TBL_ADDR, 32'h0003_0002);
+    apb_write(ADDR_TBL_ADDR, (3 << 16) | refused_index);
     apb_read(ADDR_TBL_DATA, data);
-    if (data != reference.table_read(3, 2))
-      fail($sformatf("match list word 2 reads 0x%08h after a refused write", data));
+    if (data != reference.table_read(3, refused_index))
+      fail($sformatf("match list word %0d reads 0x%08h after a refused write", refused_index, data));
 
     // counters clear on any write
     apb_write(ADDR_ERRORS, 32'h1234, APB_ANY);
     expect_register(ADDR_ERRORS, 32'h0);
     apb_write(ADDR_BEATS, 32'h0, APB_ANY);
     expect_register(ADDR_BEATS, 32'h0);
+
+    check_long_segment_pause(flows);
+  endtask
+
+  // RUN cleared inside a segment of twelve full beats, which ends with its eighth
+  task automatic check_long_segment_pause(bit [11:0] flows [$]);
+    beat_t beats [$];
+    longint start_beats = accepted_beats;
+    longint paused;
+    start_matcher();
+    for (int i = 0; i < 12; i++)
+      add_segment(beats, flows[0], "she sells hers h", 40);
+    foreach (beats[i])
+      beats[i].last = i == 11;
+    queue_beats(beats, 0);
+    wait (accepted_beats > start_beats);
+    apb_write(ADDR_CTRL, 32'h0);
+    repeat (8 * 41 + 300) @(posedge core_clk);
+    paused = accepted_beats - start_beats;
+    if (paused != 8 || in_tready)
+      fail($sformatf("%0d beats of an over-long segment accepted after RUN was cleared, expected 8", paused));
+    apb_write(ADDR_CTRL, 32'h1);
+    wait_drained(50000);
+    stop_matcher();
+    expect_register(ADDR_ERRORS, 32'h1);
+    check_contexts(flows);
   endtask
 
   // main
