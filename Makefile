@@ -38,10 +38,11 @@ build/pme_slice/floorplan/outline.mk: $(SLICE_RESULTS)/1_synth.odb flow/floorpla
 	$(OPENROAD_PYTHON) flow/floorplan.py --level pme_slice --db $< --out build/pme_slice/floorplan
 	$(SLICE_FLOW) clean_floorplan clean_place
 
-$(SLICE_RESULTS)/1_synth.odb: build/platform/ready
+# synthesis is brought up to date before the outline is compared with it, because a
+# later synthesis inside the floorplan step would leave the outline older than its netlist
+slice-floorplan: setup
 	$(SLICE_FLOW) synth
-
-slice-floorplan: build/pme_slice/floorplan/outline.mk
+	$(MAKE) build/pme_slice/floorplan/outline.mk
 	$(SLICE_FLOW) floorplan
 
 slice-global-place: slice-floorplan
@@ -64,13 +65,10 @@ slice-final: slice-route
 # is timed from the slice after its tree
 ABSTRACT_SOURCE ?= 4_cts
 slice-abstract: $(if $(filter 4_cts,$(ABSTRACT_SOURCE)),slice-cts,slice-place)
-	mkdir -p $(SLICE_VIEWS)
-	$(SLICE_FLOW) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=slow do-generate_abstract
-	cp $(SLICE_RESULTS)/pme_slice_slow.lib $(SLICE_VIEWS)/
-	$(SLICE_FLOW) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=typical do-generate_abstract
-	cp $(SLICE_RESULTS)/pme_slice_typical.lib $(SLICE_VIEWS)/
-	$(SLICE_FLOW) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=fast do-generate_abstract
-	cp $(SLICE_RESULTS)/pme_slice_fast.lib $(SLICE_RESULTS)/pme_slice.lef $(SLICE_VIEWS)/
+	for corner in slow typical fast; do \
+	  $(SLICE_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/write_abstract.tcl CORNERS=$$corner \
+	    PME_STAGE=$(ABSTRACT_SOURCE) PME_VIEWS=$(ROOT)/$(SLICE_VIEWS) RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	done
 
 STAGE ?= 3_3_place_gp
 STAGE_SDC ?= 2_floorplan.sdc
@@ -89,13 +87,13 @@ build/pme_top/floorplan/outline.mk: $(TOP_RESULTS)/1_synth.odb flow/floorplan.py
 	$(OPENROAD_PYTHON) flow/floorplan.py --level pme_top --db $< --out build/pme_top/floorplan
 	$(TOP_FLOW) clean_floorplan clean_place
 
-$(TOP_RESULTS)/1_synth.odb: build/platform/ready $(SLICE_VIEWS)/pme_slice.lef
-	$(TOP_FLOW) synth
-
 $(SLICE_VIEWS)/pme_slice.lef:
 	$(MAKE) slice-abstract
 
-top-floorplan: build/pme_top/floorplan/outline.mk
+# the synthesized database holds the slice's LEF, so a new abstract gives it a new outline
+top-floorplan: setup $(SLICE_VIEWS)/pme_slice.lef
+	$(TOP_FLOW) synth
+	$(MAKE) build/pme_top/floorplan/outline.mk
 	$(TOP_FLOW) floorplan
 	$(OPENROAD_PYTHON) flow/floorplan.py --level pme_top --bumps \
 	  --db $(TOP_RESULTS)/2_floorplan.odb --out build/pme_top/floorplan

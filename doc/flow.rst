@@ -9,6 +9,12 @@ delay of about -1.7 ns on every arc. Continuous integration writes it from the
 placed slice, since it only needs the ports there. The Makefile drives each
 stage of each level, and every build lives under ``build/``.
 
+``scripts/write_abstract.tcl`` writes the views, one corner a session, because
+with several corners loaded the fast view gets the slow clock-to-output. It
+reads the slice's own constraints with ``PME_VIEW`` set, which leaves
+``core_clk`` without a driving cell, since ``write_timing_model`` would add that
+cell's delay to every arc. The LEF is written with the slow view.
+
 Platform
 --------
 
@@ -36,8 +42,9 @@ Target                 Work
 ``slice-floorplan``    outline, macros, pins, tap cells and power grid
 ``slice-global-place`` global placement and the flow's own checks
 ``slice-place``        resizing and detailed placement
-``slice-abstract``     LEF and Liberty of the slice after its tree, a corner a session
+``slice-abstract``     LEF and Liberty of the slice after its tree (``build/pme_slice/abstract``)
 ``slice-timing``       slack of a stage (``STAGE=3_3_place_gp``) at both corners
+``top-timing``         the same at the top, with the paths to and from the slices
 ``top-netlist``        the top's netlist alone, with the slice as a black box
 ``top-*``              the same stages for the top, which needs the abstract
 ``ci``                 the continuous-integration run (``.ci/run``)
@@ -92,11 +99,11 @@ At the top, the four slice footprints are taken out of the core first.
 Slice
 ~~~~~
 
-The four node macros (``fakeram_256x64``, 16.72 by 42.0 um) stand two high in
-two columns, low half south, with their pin edges facing a 16 um crossbar
-channel. Their stack sets the core height at 84.24 um (312 rows), and with a
-margin of 0.54 um the slice is 85.32 um tall. The width follows from the
-first synthesis:
+The block outline sets the slice's shape. Four slices stacked with their
+channels make the block's height, and the slice width plus the top's strip
+make its width, so a block of 1.5:1 needs a slice about twice as wide as it is
+tall. The core height is 376 rows (101.52 um), and the width then follows from
+the area of the first synthesis at 52%:
 
 ================================ ==========
 Item                             Value
@@ -105,9 +112,17 @@ Cells                            49,278
 Flip-flops                       7,809
 Cell area, scan flops counted    6,677 um2
 Macro area (12 macros)           4,345 um2
-Core at 52%                      251.64 by 84.24 um
-Die                              253.80 by 85.32 um
+Core area at 52%                 21,196 um2
+Core                             208.87 by 101.52 um
+Die                              211.03 by 102.60 um
 ================================ ==========
+
+The margins are 1.08 um at the west and east edges and 0.54 um at the south
+and north edges. The four node macros (``fakeram_256x64``, 16.72 by 42.0 um)
+stand two high in two columns at the east edge, low half south, with their
+pin edges facing a 16 um crossbar channel. The stack is 84.24 um tall and is
+centered in the core height, so that the channel opens to the north and the
+south.
 
 The root tables stand against the back of the west bank column, lane 0 south
 and lane 1 north. The staging buffer stands 10 um inside the west edge with
@@ -139,8 +154,29 @@ strip west of the slices holds the top's logic and macros:
 
 Ingress and report pins are in the middle of the west edge, the APB, reset,
 test and scan pins on the south edge, and ``core_clk`` at the northeast
-corner. The outline follows from the slice height, the channels and the top's
-own area at 50%.
+corner.
+
+The core height is that of the slice column, and the strip is as wide as the
+top's own cells and macros need at 50%, counted over the core less the four
+slice footprints (the channels count as free area):
+
+==================================== ==================
+Item                                 Value
+==================================== ==================
+Cells (30,180), scan flops counted   4,446 um2
+Macros (three 2048x39, report FIFO)  10,395 um2
+Free area needed at 50%              29,683 um2
+Core height, four slices, channels   418.50 um
+Strip                                66.96 um
+Core                                 277.99 by 418.50 um
+Die                                  280.15 by 420.66 um
+Outline                              1.50:1
+==================================== ==================
+
+The strip must also hold the two flow-context tables side by side with their
+8 um channel and a 17 um band for the register stages of slices 2 and 3
+(65.66 um), and it does with 1.3 um to spare. A taller slice would narrow the
+strip below that, and a lower one would make the block squarer.
 
 Clocking
 --------
@@ -257,5 +293,5 @@ Runs
 ----
 
 The run records are in ``runs/``. Figures after placement rest on the SRAMs'
-typical-only views and, at the top, on the abstract of the placed slice, so
-they are estimates.
+typical-only views and, at the top, on the abstract of the slice after its
+clock tree with placement parasitics, so they are estimates.

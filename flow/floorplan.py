@@ -16,6 +16,8 @@ SCAN_FLOP = "SDFHx1_ASAP7_75t_L"
 FLOP_NAME = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 
 SLICE_UTILIZATION = 0.52
+# 376 rows, which makes the block about 1.5:1 once four slices are stacked
+SLICE_CORE_HEIGHT = 101.52
 TOP_UTILIZATION = 0.50
 SLICE_MARGIN_X = 1.08
 SLICE_MARGIN_Y = 0.54
@@ -183,8 +185,9 @@ def slice_plan(design):
     map_width, map_height = design.size(class_maps[0].getMaster())
     root_width, root_height = design.size(roots[0].getMaster())
 
-    # the node table stands two high, which sets the height
-    core_height = up(2 * node_height, ROW)
+    # the core is taller than the node table, to give the block its outline
+    stack_height = 2 * up(node_height, ROW)
+    core_height = max(SLICE_CORE_HEIGHT, stack_height)
     core_area = (cells + macro_area) / SLICE_UTILIZATION
     macro_span = (PIN_BAND + stage_width + 2 * MACRO_HALO + map_width + 20.0
                   + root_width + 2 * node_width + NODE_CHANNEL)
@@ -203,13 +206,15 @@ def slice_plan(design):
     }
 
     # node banks
-    # bank columns face each other across the crossbar channel, low half south
+    # bank columns face each other across the crossbar channel, low half south,
+    # centered so that the channel opens both ways
     east_x = x1 - node_width
     west_x = east_x - NODE_CHANNEL - node_width
+    stack_y = y0 + down((core_height - stack_height) / 2, ROW)
     for column, (x, orientation) in enumerate(((west_x, "MY"), (east_x, "R0"))):
         bank = node[2 * column:2 * column + 2]
         for level, inst in enumerate(bank):
-            y = y0 + level * up(node_height, ROW)
+            y = stack_y + level * up(node_height, ROW)
             plan.place(inst, x, y, orientation)
             plan.pin_side_keepout(inst, x, y, orientation)
 

@@ -3,8 +3,8 @@ Runs
 
 Figures after placement use ideal clocks, placement parasitics and the SRAMs'
 typical-only views, so they are estimates. Setup is read at the slow corner
-and hold at the fast one. DRC counts come only from routing, which has not
-been run.
+and hold at the fast one. DRC counts come only from detailed routing, which
+has not yet finished at either level.
 
 ========== ============== ========= ========== ========= ======== ===== ============ ==================================
 Level      Stage          WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (um2)   Record
@@ -16,11 +16,23 @@ pme_slice  detailed place +38.1     0          -18.9     ..       ..    10,410  
 pme_slice  clock tree     +0.2      0          +13.0     ..       ..    10,923       slice_global_place.rst
 pme_top    global place   -1271.5   -964,514   -1726.3   0.0998   ..    ..           top_global_place.rst
 pme_top    same, new view +103.8    0          -18.7     0.0998   ..    ..           top_global_place.rst
+pme_slice  global place   +41.9     0          -18.4     0.0985   ..    10,409       slice_outline.rst
+pme_slice  detailed place +48.5     0          -18.8     ..       ..    10,409       slice_outline.rst
+pme_slice  clock tree     +2.2      0          +15.0     ..       ..    10,940       slice_outline.rst
+pme_top    global place   +145.2    0          -19.2     0.0999   ..    ..           top_outline.rst
+pme_slice  global route   +0.2      0          +15.0     0        ..    ..           slice_route.rst
+pme_slice  detailed route failed    ..         ..        ..       ..    ..           slice_route.rst
 ========== ============== ========= ========== ========= ======== ===== ============ ==================================
 
 Slice areas are cells and macros (synthesis counts every flip-flop at the
 area of its scan twin). The top's first figures are those of paths to and from
 the slices through an abstract written before the slice's clock tree. The
 second row times the same placed top against views of the slice after its
-clock tree. The slice's clock-tree row is after the flow's repair, with the
+clock tree. The slice's clock-tree rows are after the flow's repair, with the
 constraints read again after the tree.
+
+The rows from ``slice_outline.rst`` on are of the 1.5:1 outline (slice
+211.03 by 102.60 um, block 280.15 by 420.66 um), and the earlier ones of the
+first outline (slice 253.80 by 85.32 um, block 335 by 352 um). The last top row
+is timed against views written from the slice after its tree without a driver
+on the clock (``slice_abstract.rst``).

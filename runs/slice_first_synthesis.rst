@@ -24,3 +24,6 @@ This is a change of the plan's main sizes and is left to the architecture
 (``LANES``, register count) rather than to the flow.
 
 Not done: a run at ``LANES = 3``, which would only widen the slice.
+
+The outline was later brought to 1.5:1 by reshaping the slice rather than the
+architecture (``slice_outline.rst``).

@@ -50,7 +50,7 @@ step repairs. The worst setup path starts at the interleave-slot counter
 should give each lane its own copy. The sign-off command's early run on this
 database gives SIGNOFF PARTIAL with lock, placement, sdc, constrained and
 exceptions passed. Timing rests on typical-only SRAM views and is an
-estimate. The picture is ``pme_slice_place.png``.
+estimate.
 
 After the clock tree, with the constraints read again and timing repaired in
 ``POST_CTS_TCL``, the slice reads +0.2 ps of setup slack, no negative total

@@ -68,4 +68,4 @@ hold WNS (ps, fast, ideal clock)   -18.7
 
 The hold misses are SRAM inputs again, for the top's tree and repair. The floorplan check passes (utilization 50.1%,
 channels 2.7 um, slices R0, MX, R0, MX, pin sides, ``core_clk`` at the
-northeast corner). The picture is ``pme_top_global_place.png``.
+northeast corner).

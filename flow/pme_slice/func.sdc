@@ -15,7 +15,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 
 # port loads and drivers
 set_load 5 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# the slice's own views leave the clock undriven, because write_timing_model
+# would add the driver's delay to every arc
+if {[info exists ::env(PME_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 
 # derates
 set_timing_derate -early -cell_delay 0.95

@@ -1,0 +1,30 @@
+# run through the flow's environment, one corner a session: make slice-abstract
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(PME_STAGE).odb
+
+# with several corners loaded, every view gets the slow corner's clock-to-output
+set corner $::env(CORNERS)
+if {[llength $corner] != 1} {
+  utl::error FLW 910 "write one corner a session, not $corner"
+}
+
+# constraints from the source, where PME_VIEW leaves the clock port undriven
+set tree_built [expr {[string index $::env(PME_STAGE) 0] >= 4}]
+if {$tree_built} {
+  set ::clock_tree_built 1
+}
+set ::env(PME_VIEW) 1
+read_sdc $::env(PME_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+
+file mkdir $::env(PME_VIEWS)
+write_timing_model -scene $corner $::env(PME_VIEWS)/$::env(DESIGN_NAME)_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(PME_VIEWS)/$::env(DESIGN_NAME).lef
+}
