@@ -10,10 +10,11 @@ occurrence with its flow and end offset. Four identical match slices
 The design is not signed off. The state of each target is in the table below
 and in `signoff/pending`.
 
-![Slice after placement](runs/pme_slice_place.png)
+<img src="runs/pme_top_place.png" alt="Block after global placement" width="240">
 
-The slice after placement: staging buffers by the west edge, class maps and
-root tables beside the lanes, node banks to the east.
+The block after global placement (280 by 421 um): the top's strip on the
+west with the flow-context and match-list macros, and the four slices east of
+it, slices 1 and 3 mirrored.
 
 ## Targets
 
@@ -27,17 +28,18 @@ it.
 | Bytes per cycle, no contention | at least 16.0 | 16.000 | bench `test=workload`, `runs/rtl-workload-rate.rst` |
 | Bytes per cycle, 95% off-root steps | stated only | 11.1 | bench `test=offroot` |
 | Step loop | at most 4 cycles | 4 | bench `test=steploop` |
-| core_clk 1.0 GHz, slice | WNS at least 0 | +38 ps placed, +0.2 ps after its clock tree (slow corner) | `runs/slice_global_place.rst` |
-| core_clk 1.0 GHz, top | WNS at least 0 | top-internal paths met at global placement; slice-boundary paths not yet timed against a post-tree slice view | `runs/top_global_place.rst` |
+| core_clk 1.0 GHz, slice | WNS at least 0 | +48.5 ps placed, +2.2 ps after its clock tree (slow corner) | `runs/slice_outline.rst` |
+| core_clk 1.0 GHz, top | WNS at least 0 | +145.2 ps at global placement, ideal clocks, against the slice's post-tree views | `runs/top_outline.rst` |
 | SLVT share | at most 25% of cells | 11.7% (slice, placed) | `runs/slice_global_place.rst` |
-| Starting utilization | 52% slice, 50% top | 51.4%, 50.1% | `runs/slice_global_place.rst`, `runs/top_global_place.rst` |
-| Outline | about 1.5:1 | 1.05:1 (335 by 352 um) | `runs/slice_first_synthesis.rst` |
+| Starting utilization | 52% slice, 50% top | 51.3%, 49.9% | `runs/slice_outline.rst`, `runs/top_outline.rst` |
+| Outline | about 1.5:1 | 1.50:1 (280.15 by 420.66 um) | `runs/top_outline.rst` |
 | Clock insertion and skew | 595 ps, 100 ps | not measured | |
 | Static IR drop | 3% per rail | not measured | |
 | Cells | about 110,000 | 227,292 | `runs/lanes-choice.rst` |
 
-Placement and routing of the top, the clock trees, scan, the power-grid
-analysis, GDS and the whole sign-off have not been run. What is open stands
+The top's clock tree and routing, scan insertion, the power-grid analysis,
+GDS and the whole sign-off have not been run, and the slice's first detailed
+route did not finish (`runs/slice_route.rst`). What is open stands
 in `signoff/pending`.
 
 ## Use
