@@ -276,3 +276,47 @@ open, and for one cycle after a beat. Every gate is held open while
 its level is in reset, so every gated flip-flop sees the reset.
 
 SRAM contents survive both resets.
+
+Sizes and margins
+-----------------
+
+Rate. A lane steps one byte pair per cycle when its four contexts each issue
+once every four cycles, so two lanes give 4 bytes per cycle per slice and four
+slices give 16 bytes per cycle, which is one full 128-bit ingress beat per
+cycle. The step loop is exactly four cycles (S0 to S3) because four contexts
+share a lane, and a fifth stage would need a fifth context to keep the rate.
+
+Staging slots. A context works on one segment at a time, at one pair every
+four cycles, so a slice needs 8 segments of different flows in work to run at
+full rate. The 16 slots give 8 in work and up to 8 waiting or pre-bound. An
+8-beat segment holds its slot for 256 cycles, and the slice receives one
+every 32 cycles at full rate, so the 128 staging words are the limit on
+buffering and not the slot count.
+
+Credits. A signal takes two registers from the top logic to the slice logic
+(the top's stage and the slice's input register) and two back, so a credit
+returns 4 cycles after the entry is freed, and one cycle more passes before
+the sender sees it. A receiver that buffers 8 entries therefore covers the
+round trip of 5 cycles with 3 to spare. The slot credit covers a whole
+segment, because a slot has room for 8 beats.
+
+Hit queue. A lane has at most three passes between commit and push, and a
+pass pushes at most two records, so the queue keeps ``4 * LANES`` entries (8
+at two lanes) beyond its count free for passes in flight, and its 16 entries
+leave 8 for buffering toward the top.
+
+Context table. Each segment needs one read and one write-back unless it
+follows a segment of its flow in the slice. Two single-port banks give two
+accesses per cycle. At full rate with 8-beat segments the block finishes a
+segment every 8 cycles, which uses an eighth of that, while with 1-beat
+segments only it would need all of it, which is why the interface document
+states the traffic that the full rate needs.
+
+Clock budgets. At 1.0 GHz with 30 ps of setup uncertainty and 5% derating,
+a path has about 920 ps. The SRAMs give 218 ps from clock to data before their
+10% derate, so a macro output is registered beside the macro and the next
+cycle does the logic. Port budgets count from the mean clock arrival at the
+port registers, so the insertion delay of the tree (at most 595 ps) does not
+eat into the 450 ps and 400 ps given to the neighbor. The floorplan, clock
+tree plan, power grid and the derivation of the outline and strap sizes are
+given in the physical flow document.
