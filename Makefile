@@ -154,9 +154,21 @@ check-floorplan-selftest:
 	! $(OPENROAD_PYTHON) scripts/check_floorplan.py --level pme_slice --db build/ci/no_such.odb \
 	  --config flow/pme_slice/config.mk
 
+# four-state reset check; a copy of the RTL whose ingress segment flag has no reset must fail
+check-reset-x:
+	scripts/reset_x_check.sh rtl build/reset_x/good
+
+check-reset-x-selftest:
+	rm -rf build/reset_x/bad_rtl
+	mkdir -p build/reset_x/bad_rtl
+	cp rtl/*.sv build/reset_x/bad_rtl/
+	sed -i '/segment_open <= 1.b0;/d' build/reset_x/bad_rtl/pme_ingress_buffer.sv
+	! scripts/reset_x_check.sh build/reset_x/bad_rtl build/reset_x/bad
+	! scripts/reset_x_check.sh build/reset_x/no_such_folder build/reset_x/missing
+
 ci-place: slice-global-place check-floorplan check-floorplan-selftest
 
-ci: setup check-withdrawn-selftest
+ci: setup check-withdrawn-selftest check-reset-x check-reset-x-selftest
 	signoff run signoff/pme_top.toml --only lock,design,bench,mutants --out build/ci/signoff_top
 	signoff run signoff/pme_slice.toml --only lock,design,bench,mutants --out build/ci/signoff_slice
 	$(MAKE) ci-place
@@ -166,7 +178,7 @@ ci: setup check-withdrawn-selftest
 	signoff run signoff/pme_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
 	scripts/check_withdrawn_macro.py $(SLICE_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.v
 
-signoff: final check-withdrawn
+signoff: final check-withdrawn check-reset-x check-reset-x-selftest
 	signoff run signoff/pme_slice.toml
 	signoff run signoff/pme_top.toml
 

@@ -267,3 +267,18 @@ slice of a table read loaded in the cycles      ``TBL_ADDR`` cannot change durin
 after the access starts instead of at its       and the slice answers three cycles later at
 start (``pme_table_access``, ``read_slice``)    the earliest, so the same slice is selected
 =============================================== ==========================================
+
+Four-state reset check
+----------------------
+
+``scripts/reset_x_check.sh`` (``make check-reset-x``) simulates ``pme_top`` in
+Icarus Verilog, where every register and SRAM word starts unknown, holds both
+resets for their minimum lengths with the inputs idle, and then requires
+``in_tready``, ``rpt_tvalid``, ``apb_pready``, ``apb_pslverr`` and
+``scan_out`` to be known in each of the next 400 ``core_clk`` cycles. It uses
+its own model of the clock-gate cell (``sim/ICGx1_ASAP7_75t_L.v``).
+``make check-reset-x-selftest`` removes the reset of the ingress buffer's
+segment flag in a copy of the RTL and sees the check fail, as it does for a
+missing RTL folder. Icarus's ``$isunknown`` reported a known concatenation
+as unknown here, so the check reduces the outputs with XOR and compares the
+result with ``1'bx``.
