@@ -166,6 +166,16 @@ check-reset-x-selftest:
 	! scripts/reset_x_check.sh build/reset_x/bad_rtl build/reset_x/bad
 	! scripts/reset_x_check.sh build/reset_x/no_such_folder build/reset_x/missing
 
+# slvt share of the cells; a netlist that is two thirds slvt must fail
+SLVT_NETLISTS ?= $(SLICE_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v
+
+check-slvt:
+	scripts/check_slvt_share.py $(SLVT_NETLISTS)
+
+check-slvt-selftest:
+	! scripts/check_slvt_share.py tests/cases/slvt_share/bad.v
+	! scripts/check_slvt_share.py build/ci/no_such_netlist.v
+
 ci-place: slice-global-place check-floorplan check-floorplan-selftest
 
 ci: setup check-withdrawn-selftest check-reset-x check-reset-x-selftest
@@ -177,8 +187,9 @@ ci: setup check-withdrawn-selftest check-reset-x check-reset-x-selftest
 	$(MAKE) top-netlist
 	signoff run signoff/pme_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
 	scripts/check_withdrawn_macro.py $(SLICE_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.v
+	$(MAKE) check-slvt check-slvt-selftest SLVT_NETLISTS="$(SLICE_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.v"
 
-signoff: final check-withdrawn check-reset-x check-reset-x-selftest
+signoff: final check-withdrawn check-reset-x check-reset-x-selftest check-slvt check-slvt-selftest
 	signoff run signoff/pme_slice.toml
 	signoff run signoff/pme_top.toml
 

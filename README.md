@@ -30,7 +30,7 @@ it.
 | Step loop | at most 4 cycles | 4 | bench `test=steploop` |
 | core_clk 1.0 GHz, slice | WNS at least 0 | +48.5 ps placed, +2.2 ps after its clock tree (slow corner) | `runs/slice_outline.rst` |
 | core_clk 1.0 GHz, top | WNS at least 0 | +145.2 ps at global placement, ideal clocks, against the slice's post-tree views | `runs/top_outline.rst` |
-| SLVT share | at most 25% of cells | 11.7% (slice, placed) | `runs/slice_global_place.rst` |
+| SLVT share | at most 25% of cells | 18.6% slice and 8.3% top at synthesis (`scripts/check_slvt_share.py`), 11.7% slice placed | `runs/slice_outline.rst`, `runs/top_outline.rst`, `runs/slice_global_place.rst` |
 | Starting utilization | 52% slice, 50% top | 51.3%, 49.9% | `runs/slice_outline.rst`, `runs/top_outline.rst` |
 | Outline | about 1.5:1 | 1.50:1 (280.15 by 420.66 um) | `runs/top_outline.rst` |
 | Clock insertion and skew | 595 ps, 100 ps | not measured | |
