@@ -2,8 +2,10 @@ Integration
 ===========
 
 ``pme_top`` is delivered as a hard macro with its GDS, LEF, Liberty, netlist,
-SPEF and SDC. It is a rectangle of about 1.5:1 with its long edges west and
-east. The ports and their behavior are given in the interface document.
+SPEF and SDC. Its outline is 280.15 by 420.66 um (1.50:1), with its long
+edges west and east (run record ``top_outline``); it is final only at RTL
+freeze. The ports and their behavior are given in the interface document.
+None of the views has been built yet.
 
 Pins
 ----
