@@ -96,6 +96,13 @@ the flow. Utilization counts standard cells and macros over the core, with
 every flip-flop counted at the area of its scan twin (``SDFHx1``, 0.365 um2).
 At the top, the four slice footprints are taken out of the core first.
 
+Every SRAM is placed with its origin on the site grid and at a multiple of
+2.16 um in y, where the rows (0.27 um) and the M4 tracks (0.048 um from
+0.012 um) meet. The SRAM pins are 24 nm squares on M4 at the macro edge, and
+the detailed router cannot reach them off the track grid. A macro therefore
+moves up by less than 2.16 um from the position given below, or down at the
+north edge of the core.
+
 Slice
 ~~~~~
 
@@ -120,9 +127,9 @@ Die                              211.03 by 102.60 um
 The margins are 1.08 um at the west and east edges and 0.54 um at the south
 and north edges. The four node macros (``fakeram_256x64``, 16.72 by 42.0 um)
 stand two high in two columns at the east edge, low half south, with their
-pin edges facing a 16 um crossbar channel. The stack is 84.24 um tall and is
-centered in the core height, so that the channel opens to the north and the
-south.
+pin edges facing a 16 um crossbar channel. The halves of a bank stand
+43.2 um apart (on the track grid), and the stack is centered in the core
+height, so that the channel opens to the north and the south.
 
 The root tables stand against the back of the west bank column, lane 0 south
 and lane 1 north. The staging buffer stands 10 um inside the west edge with

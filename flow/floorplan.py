@@ -11,6 +11,8 @@ import odb
 
 ROW = 0.27
 SITE = 0.054
+# rows and M4 tracks (0.048 um from 0.012) meet every 2.16 um
+TRACK_ROW = 2.16
 MACRO_HALO = 1.08
 SCAN_FLOP = "SDFHx1_ASAP7_75t_L"
 FLOP_NAME = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
@@ -106,17 +108,25 @@ class Plan:
         self.blockage_lines = []
         self.placed = []
 
-    def place(self, inst, x, y, orientation):
+    def place(self, inst, x, y, orientation, on_tracks=True, keepout=False):
         # on the site and row grid, or the rows cut around the macro end off their sites
         x0, y0 = self.outline[2][0], self.outline[2][1]
         x = x0 + down(x - x0, SITE)
         y = y0 + down(y - y0, ROW)
         width, height = self.design.size(inst.getMaster())
+        # an sram's pins are 24 nm squares on M4, which the detailed router cannot
+        # reach off the track grid, so the macro moves up (or down at the north edge)
+        if on_tracks:
+            y = up(y, TRACK_ROW)
+            if y + height > self.outline[2][3]:
+                y -= TRACK_ROW
         name = inst.getName()
         self.macro_lines.append(
             f"place_macro -macro_name {{{name}}} -location {{{x:.3f} {y:.3f}}} "
             f"-orientation {orientation} -exact")
         self.placed.append((inst.getName(), x, y, width, height, orientation))
+        if keepout:
+            self.pin_side_keepout(inst, x, y, orientation)
 
     def pin_group(self, edge, start, end, terms, order=True):
         names = " ".join("{" + term.getName() + "}" for term in terms)
@@ -214,9 +224,8 @@ def slice_plan(design):
     for column, (x, orientation) in enumerate(((west_x, "MY"), (east_x, "R0"))):
         bank = node[2 * column:2 * column + 2]
         for level, inst in enumerate(bank):
-            y = stack_y + level * up(node_height, ROW)
-            plan.place(inst, x, y, orientation)
-            plan.pin_side_keepout(inst, x, y, orientation)
+            y = stack_y + level * up(node_height, TRACK_ROW)
+            plan.place(inst, x, y, orientation, keepout=True)
 
     # root tables
     # one per lane, backed against the west bank column, lane 0 south
@@ -225,8 +234,7 @@ def slice_plan(design):
         y = y0 if lane == 0 else y1 - root_height
         if lanes == 3 and lane == 1:
             y = y0 + (core_height - root_height) / 2
-        plan.place(inst, root_x, y, "R0")
-        plan.pin_side_keepout(inst, root_x, y, "R0")
+        plan.place(inst, root_x, y, "R0", keepout=True)
 
     # staging buffer
     # both halves by the west edge, pins toward the port registers
@@ -234,8 +242,7 @@ def slice_plan(design):
     middle = y0 + core_height / 2
     for half, inst in enumerate(staging):
         y = down(middle - stage_height - 1.0, ROW) if half == 0 else up(middle + 1.0, ROW)
-        plan.place(inst, stage_x, y, "R0")
-        plan.pin_side_keepout(inst, stage_x, y, "R0")
+        plan.place(inst, stage_x, y, "R0", keepout=True)
 
     # class maps
     # two per lane at the lane's edge of the slice, pins east toward the lane
@@ -251,8 +258,7 @@ def slice_plan(design):
             else:
                 y = middle - map_height - MACRO_HALO + offset
             y = down(y, ROW) if lane else y
-            plan.place(inst, map_x, y, "MY")
-            plan.pin_side_keepout(inst, map_x, y, "MY")
+            plan.place(inst, map_x, y, "MY", keepout=True)
 
     # signal pins on the west edge, clock at mid-width on the north edge
     groups = [("hit", ["hit_*"]), ("event", ["evt_*"]), ("context", ["ctx_*"]),
@@ -313,7 +319,7 @@ def top_plan(design):
     slice_x = x1 - slice_width
     for index, inst in enumerate(slices):
         y = y0 + index * (slice_height + SLICE_CHANNEL)
-        plan.place(inst, slice_x, y, "MX" if index % 2 else "R0")
+        plan.place(inst, slice_x, y, "MX" if index % 2 else "R0", on_tracks=False)
         if index:
             plan.soft_blockage(slice_x, y - SLICE_CHANNEL, x1, y)
 
@@ -326,12 +332,10 @@ def top_plan(design):
     # match list and report fifo
     # south half; the list faces the expander, the fifo faces the report pins
     list_x = x0 + table_width + CONTEXT_CHANNEL
-    plan.place(match_list[0], list_x, y0, "R0")
-    plan.pin_side_keepout(match_list[0], list_x, y0, "R0")
+    plan.place(match_list[0], list_x, y0, "R0", keepout=True)
     fifo_x = x0 + PIN_BAND
     fifo_y = down(y0 + core_height / 2 - fifo_height - 12.0, ROW)
-    plan.place(fifo[0], fifo_x, fifo_y, "R0")
-    plan.pin_side_keepout(fifo[0], fifo_x, fifo_y, "R0")
+    plan.place(fifo[0], fifo_x, fifo_y, "R0", keepout=True)
 
     # ingress and reports mid-west, apb and test south, clock at the northeast corner
     middle = die_height / 2

@@ -21,7 +21,10 @@ pme_slice  detailed place +48.5     0          -18.8     ..       ..    10,409  
 pme_slice  clock tree     +2.2      0          +15.0     ..       ..    10,940       slice_outline.rst
 pme_top    global place   +145.2    0          -19.2     0.0999   ..    ..           top_outline.rst
 pme_slice  global route   +0.2      0          +15.0     0        ..    ..           slice_route.rst
-pme_slice  detailed route failed    ..         ..        ..       ..    ..           slice_route.rst
+pme_slice  detailed route stopped   ..         ..        ..       ..    ..           slice_route.rst
+pme_slice  clock tree     +4.3      0          +15.0     ..       ..    ..           slice_route.rst
+pme_slice  global route   +3.1      0          +15.1     0        ..    ..           slice_route.rst
+pme_slice  detailed route ..        ..         ..        ..       2,304 ..           slice_route.rst
 ========== ============== ========= ========== ========= ======== ===== ============ ==================================
 
 Slice areas are cells and macros (synthesis counts every flip-flop at the
@@ -35,4 +38,5 @@ The rows from ``slice_outline.rst`` on are of the 1.5:1 outline (slice
 211.03 by 102.60 um, block 280.15 by 420.66 um), and the earlier ones of the
 first outline (slice 253.80 by 85.32 um, block 335 by 352 um). The last top row
 is timed against views written from the slice after its tree without a driver
-on the clock (``slice_abstract.rst``).
+on the clock (``slice_abstract.rst``). The last three slice rows are of the
+floorplan with the SRAMs on the M4 track grid, run in a scratch work area.

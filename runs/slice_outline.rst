@@ -69,5 +69,8 @@ utilization, plan's measure               51.4%            51.3%
 Timing uses placement parasitics and the SRAMs' typical-only views, so it is
 an estimate. The worst setup path after the tree still starts at the
 interleave-slot counter ``phase[0]``, launched 423 ps after the clock pin and
-captured at 313 ps, so 110 ps of the loss is clock skew. The picture is
-``pme_slice_place.png``.
+captured at 313 ps, so 110 ps of the loss is clock skew.
+
+The SRAMs have since moved onto the M4 track grid (``slice_route.rst``). The
+figures above are of the floorplan before that move, and the picture
+(``pme_slice_place.png``) is of the placed slice after it.

@@ -1,5 +1,5 @@
-Slice: first routing, stopped in detailed routing
-=================================================
+Slice: routing and the SRAM track grid
+======================================
 
 The slice of the 1.5:1 outline (``slice_outline.rst``) was routed from its
 clock-tree database with ``make slice-route``. Global routing finished without
@@ -30,7 +30,7 @@ Detailed routing then stopped in its first iteration:
    [ERROR DRT-0255] Maze Route cannot find path of net g_lane\[1\].u_lane/u_root/net7097 in worker of routeBox ( 151620 95760 ) ( 155610 99750 ).
    Error: detail_route.tcl, 54 DRT-0255
 
-Diagnosis, not yet confirmed. All 11 failing route boxes lie in one column,
+Diagnosis. All 11 failing route boxes lie in one column,
 x from 151.62 to 155.61 um, which holds the pin edges of both root tables
 (``fakeram7_256x32``, R0 at x = 152.152 um), and every failing pin belongs to
 a root table. The pins are 24 nm squares on M4 at the macro edge. The macro
@@ -40,19 +40,49 @@ straps runs over the root tables 0.56 um inside their pin edge. The other SRAMs
 share the track offset, and the router had not failed on them when it stopped,
 but it had completed only 20% of the first iteration.
 
-Next steps: place every SRAM with its origin on both grids (y a multiple of
-2.16 um), so that its pins lie on M4 tracks, and keep the core's M5 straps
-clear of the macros' pin edges. Then route again.
+Fix. ``flow/floorplan.py`` now places every SRAM with its origin at a
+multiple of 2.16 um in y, where the rows and the M4 tracks meet, so that its
+pins lie on M4 tracks. The M5 straps were left as they are. The slice was run
+again from floorplan to routing in a scratch work area with the new
+floorplan (macros moved by up to 2.7 um, the halves of each bank 43.2 um
+apart). Its figures up to the clock tree are close to the first run's, and
+the floorplan check passed again (utilization 51.2%). Detailed routing then
+passed the point where the first run stopped without any ``DRT-0255``:
 
-=================================== =============== =====================
-Figure                              clock tree      global route, repaired
-=================================== =============== =====================
-setup WNS (ps, slow)                +2.2            +0.2
-hold WNS (ps, fast)                 +15.0           +15.0
-global-route overflow               ..              0
-wire length (um, global route)      ..              374,797
-DRC count                           ..              not reached
-=================================== =============== =====================
+::
 
-Not reached: detailed routing, the DRC count, timing with extracted
-parasitics and the top's routing.
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 100% with 11635 violations.
+   [INFO DRT-0199]   Number of violations = 14707.
+   eolKeepOut           0      0   6651      0    440      0    181      0     12      0      0
+   Total wire length = 294693 um.
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [INFO DRT-0199]   Number of violations = 2304.
+   eolKeepOut           0   1110      0     58      0     57      0      3      0
+
+=================================== =============== =============== ===============
+Figure                              first, tree     second, tree    second, routed
+=================================== =============== =============== ===============
+setup WNS (ps, slow)                +2.2            +4.3            ..
+hold WNS (ps, fast)                 +15.0           +15.0           ..
+setup misses after global route     914 (-84.2 ps)  199 (-33.7 ps)  ..
+setup WNS after repair (ps)         +0.2            +3.1            ..
+global-route overflow               0               0               ..
+wire length (um, global route)      374,797         370,798         ..
+DRC count (router)                  stopped         ..              2,304 (pass 1)
+=================================== =============== =============== ===============
+
+The second run was stopped by hand after the router's second pass (2,304
+violations, from 14,707), to leave the machine to the confirmation runs, so
+it gives no final DRC count. Most of what remains is end-of-line keep-out and
+spacing on M2 and M3, which later passes usually clear. The repository's own
+build (``build/pme_slice``) was then placed again with the new floorplan and
+checked (``make ci-place``, utilization 51.3%, overflow 0.0985), but it was
+not taken to its tree or routed, and the slice views used by the top are
+still those of the first floorplan. In that build the half-density strips in
+front of the SRAM pin edges follow the moved macros, which they did not yet do
+in the scratch run.
+
+Not reached: a finished detailed route and its DRC count, timing with
+extracted parasitics, and routing at the top, whose SRAMs have the same pins
+and now stand on the same grid.

@@ -64,5 +64,9 @@ balanced to the slice's own. The figures are estimates, because the views
 rest on the slice's placement parasitics and the SRAMs' typical-only views.
 The picture is ``pme_top_place.png``.
 
+Since this run, the match list and the report FIFO have moved up by about
+1 um onto the M4 track grid (``slice_route.rst``), and the slice views will
+change with the slice's new floorplan. Neither has been run at the top yet.
+
 Not run: the top's clock tree and repair, and flat timing across both
 levels.
