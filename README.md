@@ -38,9 +38,20 @@ it.
 | Cells | about 110,000 | 227,292 | `runs/lanes-choice.rst` |
 
 The top's clock tree and routing, scan insertion, the power-grid analysis,
-GDS and the whole sign-off have not been run, and the slice's first detailed
-route did not finish (`runs/slice_route.rst`). What is open stands
-in `signoff/pending`.
+GDS and the whole sign-off have not been run. The slice's first detailed
+route stopped on the root tables' pins, which lay off the M4 tracks; with the
+SRAMs moved onto the track grid a trial route reached 2,304 violations after
+two passes and was stopped (`runs/slice_route.rst`). The placement figures
+above predate that move. What is open stands in `signoff/pending`.
+
+`signoff run --only lock,design,bench,mutants` passes at both levels, and
+`signoff run --early` gives SIGNOFF PARTIAL with every judged check passing.
+The project's own checks are `scripts/check_withdrawn_macro.py` (no
+netlist or GDS names the withdrawn `fakeram_256x128`),
+`scripts/check_floorplan.py` (utilization, channels, pin sides, macro
+orientation, routing layers), `scripts/check_slvt_share.py` and
+`scripts/reset_x_check.sh` (no control output unknown after reset, in
+Icarus); each is seen to fail on a bad input in `make ci`.
 
 ## Use
 
@@ -58,7 +69,10 @@ project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 ## Documents
 
-- `doc/spec.rst`: the specification, with floorplan and clocking
+- `doc/spec.rst`: the specification
+- `doc/flow.rst`: floorplan, clocking, power grid and constraints
+- `doc/verification.rst`: the testbench runs and known misses
+- `doc/model.rst`: the reference model and its cases
 - `doc/interface.rst`: ports, registers, tables and ordering rules
 - `doc/design_review.rst`: the review findings and the runs that cover them
 - `doc/integration.rst`: notes for chip integration
