@@ -14,10 +14,12 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/pme_top/config.mk WORK_HOME=$(ROOT
 SLICE_RESULTS = build/pme_slice/results/asap7/pme_slice/base
 TOP_RESULTS = build/pme_top/results/asap7/pme_top/base
 SLICE_VIEWS = build/pme_slice/abstract
+# the slice as signed off and placed at the top: the routed database after its ECO
+SLICE_ECO_RESULTS = build/pme_slice/results/asap7/pme_slice/eco
 OPENROAD_PYTHON = openroad -python -exit -threads $(NUM_CORES)
 
 .PHONY: check-ir-sum check-ir-sum-selftest all setup synth floorplan place cts route final \
-	slice-synth slice-floorplan slice-place slice-global-place slice-cts slice-route slice-final slice-abstract slice-timing top-timing \
+	slice-synth slice-floorplan slice-place slice-global-place slice-cts slice-route slice-final slice-eco slice-abstract slice-timing top-timing \
 	top-synth top-netlist top-floorplan top-place top-global-place top-cts top-route top-final \
 	check-withdrawn check-withdrawn-selftest check-floorplan check-floorplan-selftest ci ci-place signoff clean
 
@@ -60,16 +62,35 @@ slice-route: slice-cts
 slice-final: slice-route
 	$(SLICE_FLOW) finish
 
+# the last setup misses are mended on the routed database by swapping cells for their SLVT
+# flavor (scripts/eco_vt_swap.tcl); the report step then extracts it again and writes its GDS
+ECO_SETUP_MARGIN_PS ?= 5
+ECO_HOLD_FLOOR_PS ?= 8
+slice-eco: slice-final
+	mkdir -p $(foreach kind,results logs reports objects,build/pme_slice/$(kind)/asap7/pme_slice/eco)
+	$(SLICE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/scripts/eco_vt_swap.tcl 'CORNERS=slow fast' \
+	  PME_ECO_SOURCE=$(ROOT)/$(SLICE_RESULTS) PME_ECO_SETUP=$(ECO_SETUP_MARGIN_PS) \
+	  PME_ECO_HOLD=$(ECO_HOLD_FLOOR_PS) RUN_LOG_NAME_STEM=eco
+	$(SLICE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+
 # views are written one corner a session, or the fast view gets the slow clock-to-output;
 # a view from before the tree carries a clock-tree delay of -1.7 ns on every arc, so the top
 # is signed off against views of the routed slice with its extracted parasitics
 ABSTRACT_SOURCE ?= 6_final
-slice-abstract: $(if $(filter 6_final,$(ABSTRACT_SOURCE)),slice-final,$(if $(filter 4_cts,$(ABSTRACT_SOURCE)),slice-cts,slice-place))
+slice-abstract: $(if $(filter 6_final,$(ABSTRACT_SOURCE)),slice-eco,$(if $(filter 4_cts,$(ABSTRACT_SOURCE)),slice-cts,slice-place))
+	rm -rf $(SLICE_VIEWS).new
 	for corner in slow typical fast; do \
-	  $(SLICE_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/write_abstract.tcl CORNERS=$$corner \
-	    PME_STAGE=$(ABSTRACT_SOURCE) PME_VIEWS=$(ROOT)/$(SLICE_VIEWS) RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	  $(SLICE_FLOW) $(if $(filter 6_final,$(ABSTRACT_SOURCE)),FLOW_VARIANT=eco) run RUN_SCRIPT=$(ROOT)/scripts/write_abstract.tcl CORNERS=$$corner \
+	    PME_STAGE=$(ABSTRACT_SOURCE) PME_VIEWS=$(ROOT)/$(SLICE_VIEWS).new RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
 	done
-	$(PYTHON) scripts/abstract_pin_windows.py $(SLICE_VIEWS)/pme_slice.lef
+	$(PYTHON) scripts/abstract_pin_windows.py $(SLICE_VIEWS).new/pme_slice.lef
+	# a view replaces the old one only if its content changed, since the top's flow redoes
+	# every stage from synthesis when the slice's LEF is newer than its database
+	mkdir -p $(SLICE_VIEWS)
+	for view in $(SLICE_VIEWS).new/*; do \
+	  cmp -s $$view $(SLICE_VIEWS)/$$(basename $$view) || cp $$view $(SLICE_VIEWS)/ || exit 1; \
+	done
+	rm -rf $(SLICE_VIEWS).new
 
 STAGE ?= 3_3_place_gp
 STAGE_SDC ?= 2_floorplan.sdc
@@ -122,7 +143,7 @@ floorplan: slice-floorplan top-floorplan
 place: slice-place top-place
 cts: slice-cts top-cts
 route: slice-route top-route
-final: slice-final top-final
+final: slice-eco top-final
 
 # checks
 
@@ -137,6 +158,7 @@ check-withdrawn-selftest:
 
 check-withdrawn: check-withdrawn-selftest
 	scripts/check_withdrawn_macro.py $(wildcard $(SLICE_RESULTS)/*.v $(SLICE_RESULTS)/*.gds \
+	  $(SLICE_ECO_RESULTS)/*.v $(SLICE_ECO_RESULTS)/*.gds \
 	  $(TOP_RESULTS)/*.v $(TOP_RESULTS)/*.gds)
 
 check-floorplan:
@@ -174,7 +196,7 @@ check-reset-x-selftest:
 	! scripts/reset_x_check.sh build/reset_x/no_such_folder build/reset_x/missing
 
 # slvt share of the cells; a netlist that is two thirds slvt must fail
-SLVT_NETLISTS ?= $(SLICE_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v
+SLVT_NETLISTS ?= $(SLICE_ECO_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v
 
 check-slvt:
 	scripts/check_slvt_share.py $(SLVT_NETLISTS)
@@ -185,7 +207,7 @@ check-slvt-selftest:
 
 # flat timing of the top with its four slices; a missing SPEF, a slice netlist with an unknown
 # cell and an insertion limit of 1 ps must each fail
-FLAT_SLICE ?= $(SLICE_RESULTS)/6_final
+FLAT_SLICE ?= $(SLICE_ECO_RESULTS)/6_final
 FLAT_TOP ?= $(TOP_RESULTS)/6_final
 FLAT_TIMING = $(PYTHON) scripts/flat_timing.py --slice-netlist $(FLAT_SLICE).v --slice-spef $(FLAT_SLICE).spef \
 	--top-netlist $(FLAT_TOP).v --top-spef $(FLAT_TOP).spef
@@ -215,9 +237,9 @@ SCAN_MODELS = --cells build/platform/asap7/verilog/stdcell --macros $(wildcard s
 .PHONY: check-scan check-scan-selftest
 
 check-scan: setup
-	scripts/scan_shift_check.py $(SLICE_RESULTS)/6_final.v --top pme_slice --chains 8 \
+	scripts/scan_shift_check.py $(SLICE_ECO_RESULTS)/6_final.v --top pme_slice --chains 8 \
 	  --work build/scan_check/slice $(SCAN_MODELS)
-	scripts/scan_shift_check.py $(TOP_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.v --top pme_top --chains 40 \
+	scripts/scan_shift_check.py $(TOP_RESULTS)/6_final.v $(SLICE_ECO_RESULTS)/6_final.v --top pme_top --chains 40 \
 	  --work build/scan_check/top $(SCAN_MODELS)
 
 check-scan-selftest: setup

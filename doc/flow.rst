@@ -146,9 +146,16 @@ Top
 ~~~
 
 The slices form a column at the east edge of the core, slice 0 at the south,
-with 2.7 um channels between them. Slices 1 and 3 are mirrored north to south
+with 1.08 um channels between them. Each slice's origin stands on a multiple
+of 2.16 um, where the rows meet the top's M4 tracks, so that the slice's west
+pins lie on those tracks in either orientation; with 2.7 um channels the
+mirrored slices' ``evt_chain[0]`` lay off the tracks beside the top's supply
+straps and had no access point. Slices 1 and 3 are mirrored north to south
 (MX), so that the clock pins of slices 0 and 1, and of 2 and 3, meet in the
-channel between them. A soft blockage keeps ordinary cells out of each
+channel between them. The top's rows keep a halo of one row (0.27 um) above
+and below every macro, so each channel holds two rows; with the common
+1.08 um halo the channels had no row, and the trunk's taps were legalized
+107 um from their pins. A soft blockage keeps ordinary cells out of each
 channel, which then holds only routing, clock buffers and repeaters. The top
 strip west of the slices holds the top's logic and macros:
 
@@ -215,10 +222,15 @@ within 30 um, which at placement brought the latest register from 390 ps to
 351 ps against the tool's own choice of ``BUFx24`` throughout. At both levels
 clock wires are estimated on the layer they use (M5 in the slice), and the
 SRAM clock pins are taken off the clock before the tree is built and then
-hung on the nearest leaf of their own clock's register tree
-(``flow/clock.tcl``). Otherwise the tool gives the SRAMs a tree of their own,
-which clocks them well ahead of the flip-flops around them and costs hold
-buffers at every SRAM input.
+each is driven by a buffer of its own, beside the pin, on the parent net of
+the nearest leaf of its own clock's register tree (``flow/clock.tcl``).
+Otherwise the tool gives the SRAMs a tree of their own, which clocks them well
+ahead of the flip-flops around them and costs hold buffers at every SRAM
+input. After the tree, leaf buffers whose flip-flops see more than 45 ps of
+slew are upsized, or split in two once at ``BUFx24``. Only flip-flop clock
+pins count there: the SRAMs also count as registers, and in one top run the
+split moved an SRAM's only clock pin to a twin buffer that the legalizer put
+far away, 158 ps of wire after it, which left 2,107 hold misses.
 
 The specification's limits on the tree (595 ps insertion, 100 ps skew across
 the levels) are measured flat by ``scripts/flat_timing.py`` after routing.
@@ -368,6 +380,22 @@ from QN to SI are repaired for hold at the functional clock. The paths from
 constant in both modes (low in ``func``, high in ``shift``), so these paths
 are never timed there, and repairing them at 1 GHz cost the first slice run
 over 800 ps of setup slack on a tree of more than 7,800 pins.
+
+ECO
+---
+
+The slice's last setup misses are mended on the routed database by
+``make slice-eco`` (``scripts/eco_vt_swap.tcl``). It reads the routed
+database with its extracted parasitics and the functional constraints, and
+gives every cell on a slow-corner path under a 5 ps margin the SLVT flavor of
+its own cell, in up to ten rounds. The flavors share footprint, pins and
+metal, so no wire changes. Swaps on fast-corner hold paths that end under
+8 ps, or under the hold slack before the ECO if that is less, are taken back,
+and the stage fails if setup stays under the margin or hold ends under that
+floor. The swapped cells are listed in ``eco_swaps.csv`` beside the result,
+which the flow's report and GDS steps then take as a variant of their own
+(``eco``). The slice's views, its sign-off, the top's GDS and the own checks
+all use that variant.
 
 Runs
 ----

@@ -134,6 +134,8 @@ proc pme_clock_split_leaf {inst} {
       lappend sinks [list [[$iterm getInst] getLocation] $iterm]
     }
   }
+  # a single sink has nothing to share; an SRAM's own buffer is one
+  if {[llength $sinks] < 2} { return 0 }
   set sinks [lsort -integer -index {0 0} $sinks]
   set moved [lrange $sinks [expr {[llength $sinks] / 2}] end]
   if {![llength $moved]} { return }
@@ -154,6 +156,7 @@ proc pme_clock_split_leaf {inst} {
   }
   $twin setLocation [expr {$xs / [llength $moved]}] [expr {$ys / [llength $moved]}]
   $twin setPlacementStatus PLACED
+  return 1
 }
 
 # leaf buffers whose flip-flops see a slow clock edge are upsized in place
@@ -162,7 +165,12 @@ proc pme_clock_upsize_leaves {limit} {
   for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
     set drivers [dict create]
+    # flip-flops only: all_registers also returns the SRAMs, whose own buffers are not leaves,
+    # and splitting one moved its only sink to a twin legalized far from the SRAM (158 ps of wire)
     foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+      if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+        continue
+      }
       set slew [get_property $pin slew_max_rise]
       if {$slew eq "" || $slew <= $limit} { continue }
       set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
@@ -177,7 +185,7 @@ proc pme_clock_upsize_leaves {limit} {
       set index [lsearch -exact $ladder $size]
       if {$index < 0} { continue }
       if {$index == [llength $ladder] - 1} {
-        pme_clock_split_leaf [[ord::get_db_block] findInst $name]
+        if {![pme_clock_split_leaf [[ord::get_db_block] findInst $name]]} { continue }
       } else {
         replace_cell $cell [lindex $ladder [expr {$index + 1}]]_ASAP7_75t_$vt
       }

@@ -1,12 +1,16 @@
 # core_clk trunk at the top
 #
-# No row stands under the port, which is above slice 3, so the port buffer is placed
-# at the east end of the channel between slices 2 and 3. A repeater below it feeds a
-# center buffer midway between the two slice channels, and the center drives three
-# wires of about equal length: to a tap in each slice channel, where that pair's clock
-# pins face each other, and to a branch buffer at the edge of the top's strip. The
-# slices add their own tree behind their pins, so the top's registers are delayed
-# after the branch until their mean arrival meets that of the slices' registers.
+# No row stands under the port, which is above slice 3, so the port buffer is placed at
+# the east end of the band above slice 3. Global routing found no capacity for the
+# trunk's vertical wires over the slices (M5 is inside their obstructions, and the
+# router's layer assignment left M7 there unused), so every vertical wire runs in the
+# east margin between the slices' obstructions and the core's edge: the port buffer
+# drives a center buffer at the east end of the middle channel, and the center drives
+# a tap at the east end of each of the two channels where a pair of slices' clock pins
+# face each other, and a branch buffer at the edge of the top's strip. Each tap reaches
+# its two pins along its channel. The slices add their own tree behind their pins, so
+# the top's registers are delayed after the branch until their mean arrival meets that
+# of the slices' registers.
 
 # center of a shape, in database units
 proc pme_trunk_center {box} {
@@ -73,38 +77,32 @@ proc pme_clock_trunk {port} {
   }
 
   # taps
-  # a tap sees two slice pins and a few microns of wire
+  # at the east end of the channel where a pair's pins face each other, in the column of
+  # the port, which lies in the east margin
+  lassign [pme_trunk_center [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]] port_x port_y
   set center [odb::dbNet_create $block ${port}_center]
-  set tap_x 0
   set tap_y 0
   set count 0
   foreach {south north} $slice_pins {
     lassign $south south_y south_x south_pin
     lassign $north north_y north_x north_pin
-    set x [expr {($south_x + $north_x) / 2}]
     set y [expr {($south_y + $north_y) / 2}]
     set net [odb::dbNet_create $block ${port}_[[$south_pin getInst] getName]_[[$north_pin getInst] getName]]
-    pme_trunk_buffer clock_trunk_tap$count BUFx12f_ASAP7_75t_L $center $net $x $y
+    pme_trunk_buffer clock_trunk_tap$count BUFx12f_ASAP7_75t_L $center $net $port_x $y
     foreach iterm [list $south_pin $north_pin] {
       $iterm disconnect
       $iterm connect $net
     }
-    set tap_x [expr {$tap_x + $x}]
     set tap_y [expr {$tap_y + $y}]
     incr count
   }
-  set center_x [expr {$tap_x / $count}]
   set center_y [expr {$tap_y / $count}]
 
-  # port, repeater and center
-  # the 210 um from the port buffer to the center is cut at its corner, because the
-  # tree builder's wire repair otherwise puts its own buffer there
-  lassign [pme_trunk_center [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]] port_x port_y
+  # port and center
+  # the center stands at the east end of the middle channel, midway between the taps
   set trunk [odb::dbNet_create $block ${port}_trunk]
-  set turn [odb::dbNet_create $block ${port}_turn]
   pme_trunk_buffer clock_trunk_port BUFx16f_ASAP7_75t_L $source $trunk $port_x $port_y
-  pme_trunk_buffer clock_trunk_repeater BUFx16f_ASAP7_75t_L $trunk $turn $port_x $center_y
-  pme_trunk_buffer clock_trunk_center BUFx16f_ASAP7_75t_L $turn $center $center_x $center_y
+  pme_trunk_buffer clock_trunk_center BUFx16f_ASAP7_75t_L $trunk $center $port_x $center_y
 
   # branch to the top's registers
   # at the strip's edge beside the center, so that the branch wire is as long as the

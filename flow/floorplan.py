@@ -332,7 +332,11 @@ def top_plan(design):
         plan.place(inst, slice_x, y, "MX" if index % 2 else "R0", on_tracks=False)
         if below is not None:
             plan.soft_blockage(slice_x, below, x1, y)
+        else:
+            plan.soft_blockage(slice_x, y0, x1, y)
         below = y + slice_height
+    # the band above the last slice holds only the clock port's buffer
+    plan.soft_blockage(slice_x, below, x1, y1)
 
     # flow-context tables
     # north half, pins facing each other across the arbiter channel
@@ -359,8 +363,10 @@ def top_plan(design):
              ("scan_out", ["scan_out*"])]
     grouped = list(claim_ports(design, [("ingress", ["in_*"]), ("reports", ["rpt_*"])] + south,
                                rest_allowed=("core_clk",)))
+    # south pins only along the strip: under the slices the band below slice 0 has no
+    # horizontal track free, and the nets of pins there overflowed across slice 0
     position = 4.0
-    span = (die_width - 8.0) / sum(len(terms) for label, terms in grouped[2:])
+    span = (slice_x - MACRO_HALO - 2.0 - position) / sum(len(terms) for label, terms in grouped[2:])
     for label, terms in grouped[2:]:
         length = span * len(terms)
         plan.pin_group("bottom", position, position + length, terms)

@@ -25,6 +25,9 @@ pme_slice  detailed route stopped   ..         ..        ..       ..    ..      
 pme_slice  clock tree     +4.3      0          +15.0     ..       ..    ..           slice_route.rst
 pme_slice  global route   +3.1      0          +15.1     0        ..    ..           slice_route.rst
 pme_slice  detailed route ..        ..         ..        ..       2,304 ..           slice_route.rst
+pme_slice  global route   +3.4      0          ..        0        ..    ..           slice_final.rst
+pme_slice  sign-off       -1.0      -3.0       +4.4      ..       0     ..           slice_final.rst
+pme_slice  ECO sign-off   +24.2     0          +4.4      ..       0     ..           slice_eco.rst
 ========== ============== ========= ========== ========= ======== ===== ============ ==================================
 
 Slice areas are cells and macros (synthesis counts every flip-flop at the
@@ -40,3 +43,9 @@ first outline (slice 253.80 by 85.32 um, block 335 by 352 um). The last top row
 is timed against views written from the slice after its tree without a driver
 on the clock (``slice_abstract.rst``). The last three slice rows are of the
 floorplan with the SRAMs on the M4 track grid, run in a scratch work area.
+
+The sign-off rows are the command's own figures (setup at SS, hold at FF,
+with its extraction). Their DRC column is the detailed router's count at the
+end of routing; the command's deck passed on the windows it drew, which left
+markers of rules that stock blocks break too unjudged. The ECO row is
+``SIGNOFF PASS``.

@@ -27,7 +27,7 @@ Die (um)                        211.032 x 102.60 280.152 x 420.66
 
 The top's utilization counts its core less the four slice footprints. The
 block is 280.152 by 420.66 um (1.50:1), with the top's strip 66.96 um wide
-and channels of 2.70 um between the slices. The outline is fixed here: the
+and channels of 2.70 um between the slices (1.08 um since the top floorplan put the slices on a 2.16 um grid; see the floorplan section of the flow document). The outline is fixed here: the
 flow derives it from the same measure, so a netlist that moved it would show
 in the floorplan check (``scripts/check_floorplan.py``), which allows 2 points
 of utilization.

@@ -13,8 +13,8 @@ pme_slice,excepted_endpoints,0
 pme_slice,exceptions,4
 pme_slice,hold_slack_ns,0.004371
 pme_slice,period_ns,1
-pme_slice,power_mw,86.2862
-pme_slice,setup_slack_ns,-0.001001
+pme_slice,power_mw,86.2892
+pme_slice,setup_slack_ns,0.024222
 pme_slice,synth_cells,49278
 pme_slice,timed_endpoints,32938
 pme_slice,wire_length_um,324529

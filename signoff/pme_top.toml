@@ -67,7 +67,7 @@ load_ff = 5.0
 [[macro]]
 name = "pme_slice"
 lef = "build/pme_slice/abstract/pme_slice.lef"
-gds = "build/pme_slice/results/asap7/pme_slice/base/6_final.gds"
+gds = "build/pme_slice/results/asap7/pme_slice/eco/6_final.gds"
 lib = { slow = "build/pme_slice/abstract/pme_slice_slow.lib", typical = "build/pme_slice/abstract/pme_slice_typical.lib", fast = "build/pme_slice/abstract/pme_slice_fast.lib" }
 
 [[macro]]

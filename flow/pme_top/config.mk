@@ -9,7 +9,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))/../common.mk
 # the slice is hardened once and placed four times from its own abstract
 export PME_SLICE_VIEWS = $(PME_ROOT)/build/pme_slice/abstract
 export ADDITIONAL_LEFS += $(PME_SLICE_VIEWS)/pme_slice.lef
-export ADDITIONAL_GDS += $(PME_ROOT)/build/pme_slice/results/asap7/pme_slice/base/6_final.gds
+export ADDITIONAL_GDS += $(PME_ROOT)/build/pme_slice/results/asap7/pme_slice/eco/6_final.gds
 export SLOW_LIB_FILES += $(PME_SLICE_VIEWS)/pme_slice_slow.lib
 export FAST_LIB_FILES += $(PME_SLICE_VIEWS)/pme_slice_fast.lib
 export SYNTH_BLACKBOXES = pme_slice
@@ -27,6 +27,10 @@ export PDN_TCL = $(PME_ROOT)/flow/pme_top/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
+# one row of halo above and below a macro, so that the 1.08 um channels between the
+# slices keep two rows for the clock trunk's taps and repeater; with the common 1.08 um
+# the channels had no row and the taps landed 107 um from their pins
+export MACRO_ROWS_HALO_Y = 0.27
 export PRE_FINAL_REPORT_TCL = $(PME_ROOT)/flow/hooks/upper_metal_rc.tcl
 
 # clock tree
