@@ -167,8 +167,12 @@ strip west of the slices holds the top's logic and macros:
   its pins toward the report pins.
 
 Ingress and report pins are in the middle of the west edge, the APB, reset,
-test and scan pins on the south edge, and ``core_clk`` at the northeast
-corner.
+test and scan pins on the south edge along the strip only, and ``core_clk``
+at the northeast
+corner. Spread along the whole south edge, the pins under slice 0 left their
+nets only the 1.08 um band below that slice for their horizontal wires, and
+global routing overflowed across slice 0. Soft blockages also cover the
+bands below slice 0 and above slice 3.
 
 The core height is that of the slice column, and the strip is as wide as the
 top's own cells and macros need at 50%, counted over the core less the four
@@ -202,19 +206,23 @@ across the channel between them, as do those of slices 2 and 3.
 
 At the top, ``core_clk`` runs on a trunk that the flow's hook places before
 the tree is built (``flow/clock_trunk.tcl``), with every object found by
-query. No row lies under the port, so the first buffer stands at the east end
-of the channel between slices 2 and 3, and a repeater at the east end of the
-channel between slices 1 and 2 turns the trunk west to a center buffer. The
-center buffer drives a tap in each of the two slice channels, at the midpoint
-of that pair's clock pins, and a branch buffer at the east edge of the strip.
-The three wires from the center are about 105 um each. The trunk nets carry
-a rule of double width and spacing and are estimated on M7, the layer that
-crosses the slices. The tree builder is then given only the branch net and the
-clock gate's output, so it builds the register tree below the branch and
-leaves the trunk as placed. Delay stages are added to the branch, one at a
-time, while each brings the mean arrival at the top's registers closer to the
-slices' mean, which is read from the slice's slow view. ``apb_clk`` gets a
-tree of its own from the flow.
+query. No row lies under the port, so the port buffer stands at the east end
+of the band above slice 3. Global routing found no capacity for the trunk's
+wires over the slices, on M5 (inside their obstructions) or on M7, where its
+layer assignment left the tracks unused: 358 global cells overflowed along
+the center's wires in two runs. Every vertical wire of the trunk therefore
+runs in the east margin, between the slices' obstructions and the core's
+edge. The port buffer drives a center buffer at the east end of the middle
+channel; the center drives a tap at the east end of each of the two channels
+where a pair of slices' clock pins face each other, and a branch buffer at
+the east edge of the strip. Each tap reaches its pair's pins along its
+channel, about 105 um. The trunk nets other than the taps' carry a rule of
+double width and spacing and are estimated on M7. The tree builder is then
+given only the branch net and the clock gate's output, so it builds the
+register tree below the branch and leaves the trunk as placed. Delay stages
+are added to the branch, one at a time, while each brings the mean arrival at
+the top's registers closer to the slices' mean, which is read from the
+slice's slow view. ``apb_clk`` gets a tree of its own from the flow.
 
 In the slice the tree builder works from the clock pin with buffers of
 three sizes (``BUFx8``, ``BUFx12f`` and ``BUFx16f``) and clusters of 30 sinks

@@ -1,0 +1,83 @@
+Top: clock tree, routing and GDS
+================================
+
+Four runs of the top after ``top_clock_trunk.rst``, with the slices on the
+2.16 um grid and 1.08 um channels between them, each stopped on a finding
+that the next one fixed. The slice under them is the routed slice of
+``slice_final.rst``, first through its own views and from the third run on
+through the views of its ECO result (``slice_eco.rst``).
+
+Run 10: no rows in the channels
+-------------------------------
+
+The clock tree step stopped with ``RSZ-0060`` (the repair's buffer limit)
+after 7,397 hold buffers. The 1.08 um channels had no row, because the rows
+kept a halo of 1.08 um above and below every macro, so the trunk's taps and
+center were legalized 104 to 107 um from their targets, the register branch
+and the slices' mean register arrival rose to 731 and 730 ps, and the trunk
+buffers drove wires of over 400 um::
+
+    [INFO FLW-0940] clock trunk: clock_trunk_tap0 (BUFx12f_ASAP7_75t_L) at 65.77 105.03, 107.22 um from its target
+    [INFO FLW-0946] clock trunk: core_clk_registers, 10 delay stages, mean arrival 731.2 ps against 729.5 ps
+
+Fix: the top's rows keep a halo of one row (0.27 um) in y, so each channel
+holds two rows.
+
+Run 11: an SRAM clock split away from its SRAM
+----------------------------------------------
+
+The taps then stood on their targets and the slices' mean arrival fell to
+465 ps, but the tree step's repair still met 2,107 hold misses, the worst
+-228 ps at ``u_expander.u_ram.u_ram/addr_in[0]``. The SRAM's clock came from
+``clock_leaf_split_24`` with 195 ps through that buffer and 158 ps of wire
+after it. The leaf upsizing after the tree took the SRAMs' clock pins for
+flip-flops (``all_registers`` returns both) and split each SRAM's own
+``BUFx24`` in three rounds; the twin took the only sink and was legalized
+far from the SRAM. Fix: only flip-flop clock pins count, and a buffer with a
+single sink is never split. The first hold miss before repair then fell to
+-57 ps.
+
+Run 12: pins under slice 0
+--------------------------
+
+Global routing did not converge in 20 extra iterations; its congestion
+report named nets of south-edge pins (``apb_*``, ``scan_in*``, ``apb_clk``)
+in global cells of no horizontal capacity over slice 0. The pins had been
+spread along the whole south edge, and under slice 0 their nets had only the
+1.08 um band below it for horizontal wires. Fix: the south pins lie along
+the strip only, and soft blockages cover the bands below slice 0 and above
+slice 3.
+
+Run 13: the trunk over the slices
+---------------------------------
+
+Global routing again overflowed, now only on ``core_clk_center``: 358
+global cells in one column over slices 1 and 2, on M5. Three trial global
+routes on the run's clock-tree database, of 28 s each, took the trunk's
+non-default rule off (358 cells still over, on M5), limited clock nets to
+M6 and M7 (411 over, on M7), and marked the trunk nets as signal nets (358
+over): the router found no capacity over the slices on either vertical
+layer, although the top's M7 straps leave most of M7 free there. The
+port-to-repeater wire of the same trunk, which ran in the east margin
+between the slices' obstructions and the core's edge, had routed. Fix: every
+vertical wire of the trunk runs in that margin. The port buffer drives a
+center buffer at the east end of the middle channel, without the repeater,
+and the center drives a tap at the east end of each clock channel, which
+reaches its two slice pins along the channel.
+
+Run 14
+------
+
+The trunk buffers stood on their targets, and the balance met the slices'
+mean register arrival (517.1 ps at SS through their view) at 525.9 ps for
+the top's registers::
+
+    [INFO FLW-0940] clock trunk: clock_trunk_tap0 (BUFx12f_ASAP7_75t_L) at 277.67 105.03, 0.15 um from its target
+    [INFO FLW-0940] clock trunk: clock_trunk_center (BUFx16f_ASAP7_75t_L) at 277.56 208.71, 0.15 um from its target
+    [INFO FLW-0946] clock trunk: core_clk_registers, 0 delay stages, mean arrival 525.9 ps against 517.1 ps
+    [INFO FLW-0946] clock trunk: u_table_access.u_clock_gate.u_icg, 4 delay stages, mean arrival 525.5 ps against 517.1 ps
+
+The tree step's repair found no setup miss and inserted 3,785 hold
+buffers (2,296 endpoints, most of them scan inputs). Global routing ended
+with no overflow (M2 16.6%, M3 34.5%, M4 8.7%, M5 27.4%, M6 5.7%, M7 16.8%);
+its repair found no setup miss and added 994 hold buffers.
