@@ -273,11 +273,27 @@ signoff: final
 	status=0; \
 	signoff run signoff/pme_slice.toml || status=1; \
 	signoff run signoff/pme_top.toml || status=1; \
-	for check in check-withdrawn check-reset-x check-reset-x-selftest check-slvt check-slvt-selftest \
+	for check in check-bumps check-bumps-selftest check-withdrawn check-reset-x check-reset-x-selftest check-slvt check-slvt-selftest \
 	  check-scan check-scan-selftest check-flat-timing check-flat-timing-selftest check-ir-sum check-ir-sum-selftest; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
+
+# the top's power sources in its sign-off configuration are the feed points that the floorplan
+# wrote; a copy with one point moved must fail, as must a missing floorplan
+BUMPS = build/pme_top/floorplan/bumps.toml
+TOP_TOML = signoff/pme_top.toml
+.PHONY: check-bumps check-bumps-selftest
+check-bumps:
+	test -s $(BUMPS)
+	test "$$(grep -c . $(BUMPS))" = 2
+	test "$$(grep -Fxc -f $(BUMPS) $(TOP_TOML))" = 2
+
+check-bumps-selftest:
+	mkdir -p build/ci
+	sed '0,/"M9", /s//"M9", 1/' signoff/pme_top.toml > build/ci/moved_bump.toml
+	! $(MAKE) check-bumps TOP_TOML=build/ci/moved_bump.toml
+	! $(MAKE) check-bumps BUMPS=build/ci/no_such_bumps.toml
 
 # the sum of both levels' static drop on each rail, from their sign-off reports
 check-ir-sum:

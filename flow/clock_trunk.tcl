@@ -125,7 +125,10 @@ proc pme_clock_trunk {port} {
   return $branch
 }
 
-# double width and spacing on the trunk's nets from M2 to M7, the layers they can use
+# double spacing on the trunk's nets from M2 to M7, the layers they can use, at the layers'
+# own width: every layer here admits only the widths of its width table, and a rule of double
+# width (0.064 um on M6) left over 3,700 M6 shapes that were not rectangles, and about 1,000
+# shorts on each of M6, V6 and M7, that detailed routing could not remove
 proc pme_trunk_rule {nets} {
   set tech [ord::get_db_tech]
   set um [$tech getDbUnitsPerMicron]
@@ -135,7 +138,7 @@ proc pme_trunk_rule {nets} {
     if {[$layer getType] ne "ROUTING"} { continue }
     set level [$layer getRoutingLevel]
     set scale [expr {$level >= 2 && $level <= 7 ? 2.0 : 1.0}]
-    lappend widths [$layer getName] [expr {$scale * [$layer getWidth] / $um}]
+    lappend widths [$layer getName] [expr {double([$layer getWidth]) / $um}]
     lappend spacings [$layer getName] [expr {$scale * [$layer getSpacing] / $um}]
   }
   create_ndr -name clock_trunk -width $widths -spacing $spacings
