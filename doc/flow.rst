@@ -218,8 +218,8 @@ where a pair of slices' clock pins face each other, and a branch buffer at
 the east edge of the strip. Each tap reaches its pair's pins along its
 channel, about 105 um. The trunk nets other than the taps' carry a rule of
 double spacing at the layers' own width (every layer admits only the widths
-of its width table, and a rule of double width left thousands of
-violations that detailed routing could not remove) and are estimated on M7. The tree builder is then
+of its width table, in which double the minimum width is not listed) and are
+estimated on M7. The tree builder is then
 given only the branch net and the clock gate's output, so it builds the
 register tree below the branch and leaves the trunk as placed. Delay stages
 are added to the branch, one at a time, while each brings the mean arrival at

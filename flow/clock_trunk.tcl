@@ -126,9 +126,8 @@ proc pme_clock_trunk {port} {
 }
 
 # double spacing on the trunk's nets from M2 to M7, the layers they can use, at the layers'
-# own width: every layer here admits only the widths of its width table, and a rule of double
-# width (0.064 um on M6) left over 3,700 M6 shapes that were not rectangles, and about 1,000
-# shorts on each of M6, V6 and M7, that detailed routing could not remove
+# own width: every layer here admits only the widths of its width table, in which double the
+# minimum width (0.064 um on M6) is not listed
 proc pme_trunk_rule {nets} {
   set tech [ord::get_db_tech]
   set um [$tech getDbUnitsPerMicron]
