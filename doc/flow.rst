@@ -152,7 +152,13 @@ pins lie on those tracks in either orientation; with 2.7 um channels the
 mirrored slices' ``evt_chain[0]`` lay off the tracks beside the top's supply
 straps and had no access point. Slices 1 and 3 are mirrored north to south
 (MX), so that the clock pins of slices 0 and 1, and of 2 and 3, meet in the
-channel between them. The top's rows keep a halo of one row (0.27 um) above
+channel between them. No placement puts the slices' M6 pins on the top's M6
+tracks as well: the M6 pitch (0.064 um) does not divide 2.16 um, and a
+mirrored slice's M6 pins fall 0.024 um off the tracks of an unmirrored one.
+M6 admits wires only on its tracks and only rectangles, so before detailed
+routing ``flow/hooks/top_pre_detail_route.tcl`` adds a track pattern at the
+M6 pitch for each offset at which the slices' M6 pins stand (two patterns,
+for 1,004 pins). The top's rows keep a halo of one row (0.27 um) above
 and below every macro, so each channel holds two rows; with the common
 1.08 um halo the channels had no row, and the trunk's taps were legalized
 107 um from their pins. A soft blockage keeps ordinary cells out of each

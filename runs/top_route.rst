@@ -81,3 +81,14 @@ The tree step's repair found no setup miss and inserted 3,785 hold
 buffers (2,296 endpoints, most of them scan inputs). Global routing ended
 with no overflow (M2 16.6%, M3 34.5%, M4 8.7%, M5 27.4%, M6 5.7%, M7 16.8%);
 its repair found no setup miss and added 994 hold buffers.
+
+Detailed routing of run 15 (the same database with the trunk's narrow rule)
+met 19,987 violations in its first pass and 8,632 after the second, which
+was stopped there. The report placed nearly all of them at the slices' west
+edge (x 60 to 80 um): 3,740 M6 shapes that were not rectangles, 251 M6
+shorts with each slice's obstruction, 935 V6 cut shorts and 1,004 M7 shorts
+with VDD, all on signal nets of the slices' M6 pins. The 1,004 M6 pins stood
+off the top's M6 tracks (offset 0.016 um at a 0.064 um pitch): those of
+slices 0 and 2 at offset 0, those of slices 1 and 3 at 0.040 um. M6 admits
+wires only on its tracks and only rectangles. Fix: a hook before detailed
+routing adds an M6 track pattern at each of the two offsets.

@@ -37,4 +37,7 @@ export PRE_FINAL_REPORT_TCL = $(PME_ROOT)/flow/hooks/upper_metal_rc.tcl
 # the hook places the core_clk trunk and builds the register tree below it, so the
 # flow's own call is left only apb_clk
 export PRE_CTS_TCL = $(PME_ROOT)/flow/hooks/top_pre_cts.tcl
+# the slices' M6 pins get track patterns of their own before detailed routing
+export PRE_DETAIL_ROUTE_TCL = $(PME_ROOT)/flow/hooks/top_pre_detail_route.tcl
+
 export CTS_ARGS = -clk_nets apb_clk -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
