@@ -28,6 +28,10 @@ pme_slice  detailed route ..        ..         ..        ..       2,304 ..      
 pme_slice  global route   +3.4      0          ..        0        ..    ..           slice_final.rst
 pme_slice  sign-off       -1.0      -3.0       +4.4      ..       0     ..           slice_final.rst
 pme_slice  ECO sign-off   +24.2     0          +4.4      ..       0     ..           slice_eco.rst
+pme_top    clock tree     met       0          +15.0     ..       ..    ..           top_route.rst
+pme_top    global route   met       0          +15.0     0        ..    ..           top_route.rst
+pme_top    detailed route ..        ..         ..        ..       8,632 ..           top_route.rst
+pme_top    detailed route ..        ..         ..        ..       1,936 ..           top_route.rst
 ========== ============== ========= ========== ========= ======== ===== ============ ==================================
 
 Slice areas are cells and macros (synthesis counts every flip-flop at the
@@ -48,4 +52,8 @@ The sign-off rows are the command's own figures (setup at SS, hold at FF,
 with its extraction). Their DRC column is the detailed router's count at the
 end of routing; the command's deck passed on the windows it drew, which left
 markers of rules that stock blocks break too unjudged. The ECO row is
-``SIGNOFF PASS``.
+``SIGNOFF PASS``. The top's rows from ``top_route.rst`` are the flow's own
+repair after the tree and after global routing, with estimated parasitics
+(from placement, then from the global routes): "met" means the repair found no setup miss, and hold is its
+margin of 15 ps. Its detailed-route rows are the router's counts after its
+second pass, in run 15 (stopped) and run 16 (with the M6 track patterns).

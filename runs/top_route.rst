@@ -92,3 +92,19 @@ off the top's M6 tracks (offset 0.016 um at a 0.064 um pitch): those of
 slices 0 and 2 at offset 0, those of slices 1 and 3 at 0.040 um. M6 admits
 wires only on its tracks and only rectangles. Fix: a hook before detailed
 routing adds an M6 track pattern at each of the two offsets.
+
+Run 16
+------
+
+Detailed routing of the same global routes with the two M6 track patterns
+(``[INFO FLW-0972] tracks: 1004 M6 block pins; M6 track patterns added at
+offsets {0 40}``) met 16,901 violations in its first pass and 1,936 after
+the second, against 19,987 and 8,632 without them. After the second pass
+75 M6 shapes were still not rectangles, and the largest groups were
+end-of-line keep-outs on M2, M5 and M6 and M3 spacing::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0     29      0     13      0    165      0      8      0
+    Metal Spacing        0     10      0    339      0      3      0      7      0    174      0      0
+    Rect Only            0      0      0      0      0      0      0      0      0     75      0      0
+    eolKeepOut           0    267      0     61      0     28      0    207      0    156      0      3

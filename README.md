@@ -7,14 +7,17 @@ occurrence with its flow and end offset. Four identical match slices
 (`pme_slice`, hardened once and placed four times) sit under a top level
 (`pme_top`) in ASAP7, with 52 SRAM macros in all.
 
-The design is not signed off. The state of each target is in the table below
-and in `signoff/pending`.
+The slice (`pme_slice`) is signed off: `signoff run` gives SIGNOFF PASS on
+its routed database after its ECO (`runs/slice_eco.rst`). The top (`pme_top`)
+is not: it has been placed, clocked and globally routed, but its detailed
+routing has not yet finished, so it has no GDS and no whole sign-off run. The
+state of each target is in the table below and in `signoff/pending`.
 
 <img src="runs/pme_top_place.png" alt="Block after global placement" width="240">
 
-The block after global placement (280 by 421 um): the top's strip on the
-west with the flow-context and match-list macros, and the four slices east of
-it, slices 1 and 3 mirrored.
+The block after global placement (280 by 421 um), from an earlier floorplan:
+the top's strip on the west with the flow-context and match-list macros, and
+the four slices east of it, slices 1 and 3 mirrored.
 
 ## RTL freeze
 
@@ -27,40 +30,47 @@ on.
 
 ## Targets
 
-Figures after placement are estimates: the clocks are ideal or only the
-slice's tree is built, the parasitics are placement estimates, and the SRAM
-views are typical only. Each figure names the run record in `runs/` that gave
-it.
+Each figure names the run record in `runs/` that gave it. Figures of
+`signoff run` are the command's own; figures after placement are estimates
+(ideal clocks or only the slice's tree, placement parasitics, typical-only
+SRAM views).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bytes per cycle, no contention | at least 16.0 | 16.000 | bench `test=workload`, `runs/rtl-workload-rate.rst` |
+| Bytes per cycle, no contention | at least 16.0 | 16.000 | bench `test=workload`, `runs/rtl-workload-rate.rst`; sign-off figure in `runs/slice_eco.rst` |
 | Bytes per cycle, 95% off-root steps | stated only | 11.1 | bench `test=offroot` |
 | Step loop | at most 4 cycles | 4 | bench `test=steploop` |
-| core_clk 1.0 GHz, slice | WNS at least 0 | +48.5 ps placed, +2.2 ps after its clock tree (slow corner) | `runs/slice_outline.rst` |
-| core_clk 1.0 GHz, top | WNS at least 0 | +145.2 ps at global placement, ideal clocks, against the slice's post-tree views | `runs/top_outline.rst` |
-| SLVT share | at most 25% of cells | 18.6% slice and 8.3% top at synthesis (`scripts/check_slvt_share.py`), 11.7% slice placed | `runs/slice_outline.rst`, `runs/top_outline.rst`, `runs/slice_global_place.rst` |
+| core_clk 1.0 GHz, slice | setup and hold at least 0, every mode and corner | setup +24.2 ps (SS), hold +4.4 ps (FF), after the ECO | `runs/slice_eco.rst` |
+| Slice whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `runs/slice_eco.rst` |
+| core_clk 1.0 GHz, top | WNS at least 0 | no setup miss in the flow's repair after the clock tree and after global routing (estimated parasitics, the slice's views); not measured routed | `runs/top_route.rst` |
+| Top whole sign-off | SIGNOFF PASS | not run: detailed routing unfinished | `runs/top_route.rst` |
+| SLVT share | at most 25% of cells | 10.2% in the routed slice (`scripts/check_slvt_share.py`), 8.3% top at synthesis | this tree's `make check-slvt` on the ECO netlist; `runs/top_outline.rst` |
 | Starting utilization | 52% slice, 50% top | 51.3%, 49.9% | `runs/slice_outline.rst`, `runs/top_outline.rst` |
 | Outline | about 1.5:1 | 1.50:1 (280.15 by 420.66 um) | `runs/top_outline.rst` |
-| Clock insertion and skew | 595 ps, 100 ps | not measured | |
-| Static IR drop | 3% per rail | not measured | |
-| Cells | about 110,000 | 227,292 | `runs/lanes-choice.rst` |
+| Slice clock | sign-off limits | arrival 0.272 ns mean (SS), skew 0.068 ns, port-register skew 0.025 ns | `runs/slice_eco.rst` |
+| Clock insertion and skew, flat | 595 ps, 100 ps | not measured routed; at the tree, the top's registers' mean arrival 525.9 ps and the slices' 517.1 ps (SS, placement parasitics, the slice's view) | `runs/top_route.rst` |
+| Static IR drop | 3% per rail over both levels (0.6% slice, 2.4% top) | slice 0.393% VDD, 0.598% VSS; top not measured | `runs/slice_eco.rst` |
+| Cells | about 110,000 | 227,292 at synthesis | `runs/lanes-choice.rst` |
 
-The top's clock tree and routing, scan insertion, the power-grid analysis,
-GDS and the whole sign-off have not been run. The slice's first detailed
-route stopped on the root tables' pins, which lay off the M4 tracks; with the
-SRAMs moved onto the track grid a trial route reached 2,304 violations after
-two passes and was stopped (`runs/slice_route.rst`). The placement figures
-above predate that move. What is open stands in `signoff/pending`.
+What is open stands in `signoff/pending`. The top's first detailed routes
+stopped on violations at the slices' west edge, where the slices' M6 pins
+stand off the top's M6 tracks; the run with track patterns for those pins
+had not finished when this state was recorded (`runs/top_route.rst`).
+`make signoff` runs every level to GDS, the sign-off at both levels and the
+own checks; at the top it has not yet run to its end.
 
-`signoff run --only lock,design,bench,mutants` passes at both levels, and
-`signoff run --early` gives SIGNOFF PARTIAL with every judged check passing.
-The project's own checks are `scripts/check_withdrawn_macro.py` (no
-netlist or GDS names the withdrawn `fakeram_256x128`),
-`scripts/check_floorplan.py` (utilization, channels, pin sides, macro
-orientation, routing layers), `scripts/check_slvt_share.py` and
+`signoff run` is the project's sign-off. The project's own checks, each seen
+to fail on a bad input in `make ci` or `make signoff`, are
+`scripts/check_withdrawn_macro.py` (no netlist or GDS names the withdrawn
+`fakeram_256x128`), `scripts/check_floorplan.py` (utilization, channels, pin
+sides, macro orientation, routing layers), `scripts/check_slvt_share.py`,
 `scripts/reset_x_check.sh` (no control output unknown after reset, in
-Icarus); each is seen to fail on a bad input in `make ci`.
+Icarus), `scripts/scan_shift_check.py` (a shift through every chain of the
+routed netlists), `scripts/flat_timing.py` (both levels flat in `sta`, with
+insertion and skew), `scripts/ir_sum.py` (the two levels' drop on each rail)
+and `make check-bumps` (the top's power sources are the floorplan's feed
+points). The last setup misses of the routed slice are mended by
+`make slice-eco` (`scripts/eco_vt_swap.tcl`).
 
 ## Use
 
