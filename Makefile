@@ -16,11 +16,13 @@ TOP_RESULTS = build/pme_top/results/asap7/pme_top/base
 SLICE_VIEWS = build/pme_slice/abstract
 # the slice as signed off and placed at the top: the routed database after its ECO
 SLICE_ECO_RESULTS = build/pme_slice/results/asap7/pme_slice/eco
+# likewise the top as signed off
+TOP_ECO_RESULTS = build/pme_top/results/asap7/pme_top/eco
 OPENROAD_PYTHON = openroad -python -exit -threads $(NUM_CORES)
 
 .PHONY: check-ir-sum check-ir-sum-selftest all setup synth floorplan place cts route final \
 	slice-synth slice-floorplan slice-place slice-global-place slice-cts slice-route slice-final slice-eco slice-abstract slice-timing top-timing \
-	top-synth top-netlist top-floorplan top-place top-global-place top-cts top-route top-final \
+	top-synth top-netlist top-floorplan top-place top-global-place top-cts top-route top-final top-eco \
 	check-withdrawn check-withdrawn-selftest check-floorplan check-floorplan-selftest ci ci-place signoff clean
 
 all: final
@@ -135,6 +137,18 @@ top-route: top-cts
 top-final: top-route
 	$(TOP_FLOW) finish
 
+# slew and load misses that only the extracted parasitics show are repaired on the routed top
+# (scripts/eco_repair_design.tcl), whose changed nets are routed again; then the supply mesh
+# gets a second M8 strap of each rail between the grid's (scripts/eco_pdn_m8.tcl): 1.4 um straps centered between the
+# 1.6 um pairs (pitch 10 um), 1.0 um from the neighbors, as M8's wide-metal spacing asks
+top-eco: top-final
+	mkdir -p $(foreach kind,results logs reports objects,build/pme_top/$(kind)/asap7/pme_top/eco)
+	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/scripts/eco_repair_design.tcl 'CORNERS=slow fast' \
+	  PME_ECO_SOURCE=$(ROOT)/$(TOP_RESULTS) RUN_LOG_NAME_STEM=eco
+	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/scripts/eco_pdn_m8.tcl PME_PDN_WIDTH_UM=1.4 \
+	  PME_PDN_SHIFT_VDD_UM=4.9 PME_PDN_SHIFT_VSS_UM=5.1 RUN_LOG_NAME_STEM=eco_pdn
+	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+
 top-timing:
 	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/report_timing.tcl PME_STAGE=$(STAGE) PME_STAGE_SDC=$(STAGE_SDC) RUN_LOG_NAME_STEM=timing_$(STAGE)
 
@@ -143,7 +157,7 @@ floorplan: slice-floorplan top-floorplan
 place: slice-place top-place
 cts: slice-cts top-cts
 route: slice-route top-route
-final: slice-eco top-final
+final: slice-eco top-eco
 
 # checks
 
@@ -159,7 +173,7 @@ check-withdrawn-selftest:
 check-withdrawn: check-withdrawn-selftest
 	scripts/check_withdrawn_macro.py $(wildcard $(SLICE_RESULTS)/*.v $(SLICE_RESULTS)/*.gds \
 	  $(SLICE_ECO_RESULTS)/*.v $(SLICE_ECO_RESULTS)/*.gds \
-	  $(TOP_RESULTS)/*.v $(TOP_RESULTS)/*.gds)
+	  $(TOP_RESULTS)/*.v $(TOP_RESULTS)/*.gds $(TOP_ECO_RESULTS)/*.v $(TOP_ECO_RESULTS)/*.gds)
 
 check-floorplan:
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py --level pme_slice --db $(SLICE_RESULTS)/3_3_place_gp.odb \
@@ -196,7 +210,7 @@ check-reset-x-selftest:
 	! scripts/reset_x_check.sh build/reset_x/no_such_folder build/reset_x/missing
 
 # slvt share of the cells; a netlist that is two thirds slvt must fail
-SLVT_NETLISTS ?= $(SLICE_ECO_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v
+SLVT_NETLISTS ?= $(SLICE_ECO_RESULTS)/6_final.v $(TOP_ECO_RESULTS)/6_final.v
 
 check-slvt:
 	scripts/check_slvt_share.py $(SLVT_NETLISTS)
@@ -208,7 +222,7 @@ check-slvt-selftest:
 # flat timing of the top with its four slices; a missing SPEF, a slice netlist with an unknown
 # cell and an insertion limit of 1 ps must each fail
 FLAT_SLICE ?= $(SLICE_ECO_RESULTS)/6_final
-FLAT_TOP ?= $(TOP_RESULTS)/6_final
+FLAT_TOP ?= $(TOP_ECO_RESULTS)/6_final
 FLAT_TIMING = $(PYTHON) scripts/flat_timing.py --slice-netlist $(FLAT_SLICE).v --slice-spef $(FLAT_SLICE).spef \
 	--top-netlist $(FLAT_TOP).v --top-spef $(FLAT_TOP).spef
 
@@ -239,7 +253,7 @@ SCAN_MODELS = --cells build/platform/asap7/verilog/stdcell --macros $(wildcard s
 check-scan: setup
 	scripts/scan_shift_check.py $(SLICE_ECO_RESULTS)/6_final.v --top pme_slice --chains 8 \
 	  --work build/scan_check/slice $(SCAN_MODELS)
-	scripts/scan_shift_check.py $(TOP_RESULTS)/6_final.v $(SLICE_ECO_RESULTS)/6_final.v --top pme_top --chains 40 \
+	scripts/scan_shift_check.py $(TOP_ECO_RESULTS)/6_final.v $(SLICE_ECO_RESULTS)/6_final.v --top pme_top --chains 40 \
 	  --work build/scan_check/top $(SCAN_MODELS)
 
 check-scan-selftest: setup
