@@ -413,6 +413,21 @@ which the flow's report and GDS steps then take as a variant of their own
 (``eco``). The slice's views, its sign-off, the top's GDS and the own checks
 all use that variant.
 
+The top's ECO (``make top-eco``) has two variants, each taken from the
+previous one's extraction. In ``eco``, ``scripts/eco_repair_design.tcl``
+runs the flow's ``repair_design`` with the extracted parasitics at 10% slew
+and load margin, legalizes only the new and resized cells with every other
+cell locked, destroys the wires of their nets and routes them again, and
+``scripts/eco_pdn_m8.tcl`` adds a second M8 strap of each rail, 1.4 um wide,
+centered between the grid's 1.6 um pairs at the 1.0 um that M8's table asks
+beside wide metal, with vias to the M7 and M9 straps of its rail that have
+as many cut rows as the narrower strap holds. In ``eco2``,
+``scripts/eco_pdn_m7.tcl`` adds a second M7 strap of each rail over each slice, halfway between the grid's, inside the slice's
+obstruction, with vias to the slice's M6 supply pins and to the M8 straps.
+No signal is routed above M7 or over the slices' obstructions (the routed
+top had no M7 signal segment there). Sign-off and the own checks read
+``eco2``.
+
 Runs
 ----
 

@@ -5,6 +5,7 @@
 # that receives the result: make top-eco
 #
 #   PME_ECO_SOURCE   folder of the routed 6_final.odb and 6_final.spef
+#   PME_ECO_MARGIN   slew and load margin of the repair, percent
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(PME_ECO_SOURCE)/6_final.odb
@@ -32,7 +33,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $::env(PME_ECO_MARGIN) -cap_margin $::env(PME_ECO_MARGIN)
 
 # new and resized cells
 set changed {}
