@@ -32,6 +32,10 @@ pme_top    clock tree     met       0          +15.0     ..       ..    ..      
 pme_top    global route   met       0          +15.0     0        ..    ..           top_route.rst
 pme_top    detailed route ..        ..         ..        ..       8,632 ..           top_route.rst
 pme_top    detailed route ..        ..         ..        ..       1,936 ..           top_route.rst
+pme_top    detailed route ..        ..         ..        ..       0     ..           top_route.rst
+pme_top    sign-off       +16.9     0          +1.1      ..       0     ..           top_route.rst
+pme_top    ECO sign-off   +16.9     0          +0.9      ..       0     ..           top_route.rst
+pme_top    eco2 sign-off  +16.9     0          +0.9      ..       0     ..           top_route.rst
 ========== ============== ========= ========== ========= ======== ===== ============ ==================================
 
 Slice areas are cells and macros (synthesis counts every flip-flop at the
@@ -56,4 +60,8 @@ markers of rules that stock blocks break too unjudged. The ECO row is
 repair after the tree and after global routing, with estimated parasitics
 (from placement, then from the global routes): "met" means the repair found no setup miss, and hold is its
 margin of 15 ps. Its detailed-route rows are the router's counts after its
-second pass, in run 15 (stopped) and run 16 (with the M6 track patterns).
+second pass, in run 15 (stopped) and run 16 (with the M6 track patterns),
+then run 16's count at the end of routing. The top's sign-off rows are the
+command's figures through the slice's views, on run 16 and on the ECO
+variants ``eco`` and ``eco2`` (same netlist, same timing); none of them is
+``SIGNOFF PASS``, see ``top_route.rst``.

@@ -108,3 +108,145 @@ end-of-line keep-outs on M2, M5 and M6 and M3 spacing::
     Metal Spacing        0     10      0    339      0      3      0      7      0    174      0      0
     Rect Only            0      0      0      0      0      0      0      0      0     75      0      0
     eolKeepOut           0    267      0     61      0     28      0    207      0    156      0      3
+
+Detailed routing then ended with no violation after seven passes (16,901,
+1,936, 1,208, 18, 2, 2, 0), and the flow wrote the GDS with the slice's ECO
+GDS merged in. The run took 27 min 31 s on 12 threads from the global routes.
+
+.. image:: pme_top_route.png
+   :width: 360
+
+Whole sign-off of run 16
+------------------------
+
+``signoff run signoff/pme_top.toml --record -j 10`` on the routed top
+(before its ECO) took about 35 minutes. Twenty-seven checks passed, among
+them slack, clocks, drc, lvs and levels (the slice's run says PASS), and two
+failed::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 45 pins over; worst _50105_/Y 0.4049 ns (at most 0.32)
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 2.6 % (at most 2.4), 18.2 mV at u_slice2 (168.88, 259.667)
+            fail drop/VSS: 3.5644 % (at most 2.4), 25 mV at u_slice0 (168.88, 51.961)
+    figures: ... power_mw=395.08 period_ns=1 setup_slack_ns=0.016893 hold_slack_ns=0.001091 ...
+    SIGNOFF FAIL pme_top (not signed off): 27 passed; failed: ir, electrical
+
+From its report: setup +16.9 ps (SS), hold +1.1 ps; clock slew 51.0 ps at
+TT against 60; port-register skew 14.9 ps at SS against 50; 27,715 cells
+(buffers and ties aside) against at most 42,000.
+
+The 45 slew misses were the top's ingress-stage drivers of
+``slice_seg_data``, each an ``INVx3`` or ``INVx4`` that drives the same pin
+of all four slices over about 310 um (83 fF on ``seg_data[113]``); the
+flow's repair had judged them with global-route estimates.
+
+The drop analysis reported each slice as one node at its center. Its
+current file put the largest currents (8 to 11 mA) at the M6-to-M7 vias of
+the first M7 strap over each slice's pins and in the M8 straps; sign-off
+takes M7, M8 and M9 at 0.401 ohm a square, so a 0.544 um M7 strap costs
+0.74 ohm a micron on the way to the next M8 strap of its rail, up to 5 um
+away.
+
+ECO of the top
+--------------
+
+``make top-eco`` works on the routed database in the flow variant ``eco``:
+
+1. ``scripts/eco_repair_design.tcl``: ``repair_design`` with the extracted
+   parasitics, at 10% slew and load margin, found 118 slew violations,
+   resized 28 cells and added one buffer; only those 29 cells were legalized,
+   with every other cell locked, and their 58 nets were routed again.
+   Incremental detailed routing ended with no violation after its passes
+   (1,324, 96, 71, then 1, 1, 0).
+2. ``scripts/eco_pdn_m8.tcl``: a second M8 strap of each rail, 1.4 um wide,
+   centered between the grid's 1.6 um pairs at 1.0 um from its neighbours
+   (the spacing that M8's table asks of wide metal), with vias to the M7 and
+   M9 straps of its rail at the places of the grid's own vias and with as
+   many cut rows as the narrower strap holds (18 of 21 and 12 of 14). VDD
+   got 41 straps and 3,280 vias, VSS 42 straps and 3,308; copies without a
+   strap of their rail above and below were left out (81 and 52). No signal
+   is routed above M7.
+
+Whole sign-off of ``eco``
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On ``eco`` (run with ``-j 10``, 33 minutes), 27 checks passed again and the
+same two failed, both smaller::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 25 pins over; worst _50111_/Y 0.3399 ns (at most 0.32), place5012/A 0.3372 ns (at most 0.32)
+    FAIL  ir           1 of 2 items passed
+            fail drop/VSS: 2.8031 % (at most 2.4), 19.6 mV at u_slice0 (168.88, 51.961)
+    figures: ... power_mw=395.08 setup_slack_ns=0.016946 hold_slack_ns=0.000862 ...
+
+VDD fell to 2.18%, VSS from 3.56% to 2.80%. The largest currents were still
+at the M6-to-M7 vias of the first M7 strap over each slice's pins (8 to
+9 mA). The repair had judged the nets that it changed with estimated
+parasitics, and after routing 25 of them still missed 0.32 ns by up to
+20 ps.
+
+A second repair at 30% margin on ``eco``'s extraction changed 249 cells and
+496 nets; its incremental detailed routing met 9,600 violations in its first
+pass and was stopped after 15 minutes, so it is not part of the flow.
+
+Variant ``eco2``
+~~~~~~~~~~~~~~~~
+
+``scripts/eco_pdn_m7.tcl`` on ``eco``'s final database added 156 M7 straps
+of each rail over the slices (39 a slice), halfway between the grid's, with
+6,055 vias for each rail to the slices' M6 pins and to the M8 straps. Before
+it, the routed top's DEF held 1,127 signal M7 segments and none over the
+slices' obstructions. Its netlist is the same as ``eco``'s (compared after
+the header), so the flat timing and the top's scan shift below were run on
+``eco`` and hold for ``eco2``.
+
+Own checks on the routed levels
+-------------------------------
+
+- Scan shift (``scripts/scan_shift_check.py``, ``eco`` netlist with the
+  slice's ECO netlist): all 40 chains pass, 37,632 scan flip-flops, 4 min
+  25 s.
+- Flat timing (``make check-flat-timing``, ``eco`` with the slice's ECO, each
+  slice's parasitics by path): **fails** on hold. Excerpt::
+
+      corner mode     setup     hold  core max  core min core skew   apb max   apb min  apb skew
+      slow func        16.0     11.9     582.6     411.3      99.6      85.6      67.3       6.5
+      fast func           -    -11.8     420.4     292.3      83.6      54.9      41.4       6.6
+      fast func: hold -11.8 ps from u_slice1/g_lane[0].u_lane/s1_pair[0]$_DFF_P_/QN
+                 to u_slice1/g_lane[0].u_lane/u_root/u_ram/addr_in[0]
+
+  Insertion from the port is at most 582.6 ps (limit 595) and the skew
+  99.6 ps (limit 100), both at SS. The hold miss lies inside slice 1, which
+  alone passed at +4.4 ps: flat, its clock arrives through 105 um of channel
+  wire from the tap, and the slice's first clock stage then takes 112 to
+  120 ps at FF, with the launch and the root SRAM's clock parting right at
+  the slice's pin, so the early and late derates work on that stage without
+  common-path credit. Not mended in this run: a buffer beside each pair of
+  slice pins at the top, or more hold margin inside the slice, would each
+  need new runs.
+- SLVT share: 10.2% in the slice, 2.0% at the top (``make check-slvt``).
+- Withdrawn macro: absent from all 14 netlists and GDS files
+  (``make check-withdrawn``).
+
+Whole sign-off of ``eco2``
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/pme_top.toml --record -j 13`` on ``eco2``. Drop
+analysis now passes on both rails (VDD 1.04%, VSS 2.17%, limit 2.4%)::
+
+    PASS  ir           2 of 2 items passed, 600 s
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 25 pins over; worst _50111_/Y 0.3399 ns (at most 0.32), place5012/A 0.3372 ns (at most 0.32)
+
+It took 25 minutes and ended::
+
+    PASS  drc          3 of 3 items passed, 1463 s
+    figures: ... power_mw=395.08 setup_slack_ns=0.016946 hold_slack_ns=0.000862 ...
+    SIGNOFF FAIL pme_top (not signed off): 28 passed; failed: electrical
+
+Every check but electrical passes on ``eco2``: slack, clocks, drc, lvs,
+levels (the slice's run says PASS), ir, power (395.1 mW on the workload at
+TT), gatesim, mutants, coverage, bench and the rest. ``make check-ir-sum``
+on the two reports: VDD 0.393 + 1.045 = 1.438%, VSS 0.598 + 2.172 = 2.770%,
+both under 3%. The 25 slew misses stand in ``signoff/pending``.

@@ -9,15 +9,17 @@ occurrence with its flow and end offset. Four identical match slices
 
 The slice (`pme_slice`) is signed off: `signoff run` gives SIGNOFF PASS on
 its routed database after its ECO (`runs/slice_eco.rst`). The top (`pme_top`)
-is not: it has been placed, clocked and globally routed, but its detailed
-routing has not yet finished, so it has no GDS and no whole sign-off run. The
-state of each target is in the table below and in `signoff/pending`.
+is routed to GDS with the slices merged in and has been through the whole
+sign-off, but is not signed off: 25 pins still exceed the 0.32 ns slew limit
+at SS after its ECO. The state of each target is in
+the table below and in `signoff/pending`.
 
-<img src="runs/pme_top_place.png" alt="Block after global placement" width="240">
+<img src="runs/pme_top_route.png" alt="Routed block" width="240">
 
-The block after global placement (280 by 421 um), from an earlier floorplan:
-the top's strip on the west with the flow-context and match-list macros, and
-the four slices east of it, slices 1 and 3 mirrored.
+The routed block (280 by 421 um, run 16 of `runs/top_route.rst`): the top's
+strip on the west with the flow-context and match-list macros, and the four
+slices east of it, slices 1 and 3 mirrored, with the clock trunk's wires in
+the east margin and along the channels between the slices.
 
 ## RTL freeze
 
@@ -42,22 +44,21 @@ SRAM views).
 | Step loop | at most 4 cycles | 4 | bench `test=steploop` |
 | core_clk 1.0 GHz, slice | setup and hold at least 0, every mode and corner | setup +24.2 ps (SS), hold +4.4 ps (FF), after the ECO | `runs/slice_eco.rst` |
 | Slice whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `runs/slice_eco.rst` |
-| core_clk 1.0 GHz, top | WNS at least 0 | no setup miss in the flow's repair after the clock tree and after global routing (estimated parasitics, the slice's views); not measured routed | `runs/top_route.rst` |
-| Top whole sign-off | SIGNOFF PASS | not run: detailed routing unfinished | `runs/top_route.rst` |
-| SLVT share | at most 25% of cells | 10.2% in the routed slice (`scripts/check_slvt_share.py`), 8.3% top at synthesis | this tree's `make check-slvt` on the ECO netlist; `runs/top_outline.rst` |
+| core_clk 1.0 GHz, top | setup and hold at least 0, every mode and corner | setup +16.9 ps (SS), hold +0.9 ps, by sign-off through the slice's views; flat across both levels setup +16.0 ps, hold -11.8 ps inside slice 1 (FF) | `runs/top_route.rst` |
+| Top whole sign-off | SIGNOFF PASS | not signed off: every check passes but electrical (25 pins over the slew limit, worst 0.340 ns against 0.32) | `runs/top_route.rst` |
+| SLVT share | at most 25% of cells | 10.2% slice, 2.0% top, routed (`scripts/check_slvt_share.py`) | `runs/top_route.rst` |
 | Starting utilization | 52% slice, 50% top | 51.3%, 49.9% | `runs/slice_outline.rst`, `runs/top_outline.rst` |
 | Outline | about 1.5:1 | 1.50:1 (280.15 by 420.66 um) | `runs/top_outline.rst` |
 | Slice clock | sign-off limits | arrival 0.272 ns mean (SS), skew 0.068 ns, port-register skew 0.025 ns | `runs/slice_eco.rst` |
-| Clock insertion and skew, flat | 595 ps, 100 ps | not measured routed; at the tree, the top's registers' mean arrival 525.9 ps and the slices' 517.1 ps (SS, placement parasitics, the slice's view) | `runs/top_route.rst` |
-| Static IR drop | 3% per rail over both levels (0.6% slice, 2.4% top) | slice 0.393% VDD, 0.598% VSS; top not measured | `runs/slice_eco.rst` |
+| Clock insertion and skew, flat | 595 ps, 100 ps | 582.6 ps, 99.6 ps (SS, `scripts/flat_timing.py`) | `runs/top_route.rst` |
+| Static IR drop | 3% per rail over both levels (0.6% slice, 2.4% top) | slice 0.393% VDD, 0.598% VSS; top 1.04% VDD, 2.17% VSS after the supply ECO (from 2.60% and 3.56%) | `runs/slice_eco.rst`, `runs/top_route.rst` |
 | Cells | about 110,000 | 227,292 at synthesis | `runs/lanes-choice.rst` |
 
-What is open stands in `signoff/pending`. The top's first detailed routes
-stopped on violations at the slices' west edge, where the slices' M6 pins
-stand off the top's M6 tracks; the run with track patterns for those pins
-had not finished when this state was recorded (`runs/top_route.rst`).
-`make signoff` runs every level to GDS, the sign-off at both levels and the
-own checks; at the top it has not yet run to its end.
+What is open stands in `signoff/pending`. The flat timing check fails on
+one hold path inside slice 1 (-11.8 ps at FF), which the slice alone passes
+at +4.4 ps; the scan shift check passes on all 40 chains of the routed top.
+`make signoff` runs every level to GDS, both ECO stages, the sign-off at both
+levels and the own checks.
 
 `signoff run` is the project's sign-off. The project's own checks, each seen
 to fail on a bad input in `make ci` or `make signoff`, are
