@@ -425,8 +425,11 @@ as many cut rows as the narrower strap holds. In ``eco2``,
 ``scripts/eco_pdn_m7.tcl`` adds a second M7 strap of each rail over each slice, halfway between the grid's, inside the slice's
 obstruction, with vias to the slice's M6 supply pins and to the M8 straps.
 No signal is routed above M7 or over the slices' obstructions (the routed
-top had no M7 signal segment there). Sign-off and the own checks read
-``eco2``.
+top had no M7 signal segment there). In ``eco3``, ``scripts/eco_slew_vt.tcl``
+gives the driver of each pin still over its slew limit the SLVT flavor of its
+own cell, with the extracted parasitics; a pin whose driver has no such
+flavor, such as one driven from inside a slice, is reported and left.
+Sign-off and the own checks read ``eco3``.
 
 Runs
 ----

@@ -250,3 +250,27 @@ levels (the slice's run says PASS), ir, power (395.1 mW on the workload at
 TT), gatesim, mutants, coverage, bench and the rest. ``make check-ir-sum``
 on the two reports: VDD 0.393 + 1.045 = 1.438%, VSS 0.598 + 2.172 = 2.770%,
 both under 3%. The 25 slew misses stand in ``signoff/pending``.
+
+Variant ``eco3``
+~~~~~~~~~~~~~~~~
+
+``scripts/eco_slew_vt.tcl`` on ``eco2``'s extraction gave the driver of
+each pin over its slew limit the SLVT flavor of its own cell, which drives
+harder on the same footprint and metal, so no wire changed::
+
+    [INFO FLW-0985] eco before: setup 16.9 ps, hold 0.9 ps, 25 slew misses
+    [INFO FLW-0985] eco round 1, 25 pin(s) over, 24 driver(s) swapped: setup 16.9 ps, hold 0.9 ps, 1 slew misses
+    [WARNING FLW-0986] eco: place5012/A stays over its slew limit; its driver has no faster flavor here
+
+The pin left is the input of the strip's buffer on slice 1's ``scan_out[6]``,
+driven from inside the slice over a long wire; a buffer beside the slice's
+pin would need a routing ECO, which was not run. In the whole sign-off of
+``eco3`` (``-j 14``) electrical reports that one pin, open under its rows in
+``signoff/pending``::
+
+    fail slew/func/SS: 1 pins over; worst place5012/A 0.3372 ns (at most 0.32) [open: ...]
+
+When this record was written the run had passed every check up to lvs and
+rtl (slack, clocks, ir, power, gatesim, routing and the rest), and its
+mutants and drc checks were still running; their result is not recorded
+here.

@@ -10,8 +10,9 @@ occurrence with its flow and end offset. Four identical match slices
 The slice (`pme_slice`) is signed off: `signoff run` gives SIGNOFF PASS on
 its routed database after its ECO (`runs/slice_eco.rst`). The top (`pme_top`)
 is routed to GDS with the slices merged in and has been through the whole
-sign-off, but is not signed off: 25 pins still exceed the 0.32 ns slew limit
-at SS after its ECO. The state of each target is in
+sign-off, but is not signed off: one pin (the wire from slice 1's
+`scan_out[6]` to its buffer) still exceeds the 0.32 ns slew limit at SS after
+its ECO, open in `signoff/pending`. The state of each target is in
 the table below and in `signoff/pending`.
 
 <img src="runs/pme_top_route.png" alt="Routed block" width="240">
@@ -45,7 +46,7 @@ SRAM views).
 | core_clk 1.0 GHz, slice | setup and hold at least 0, every mode and corner | setup +24.2 ps (SS), hold +4.4 ps (FF), after the ECO | `runs/slice_eco.rst` |
 | Slice whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `runs/slice_eco.rst` |
 | core_clk 1.0 GHz, top | setup and hold at least 0, every mode and corner | setup +16.9 ps (SS), hold +0.9 ps, by sign-off through the slice's views; flat across both levels setup +16.0 ps, hold -11.8 ps inside slice 1 (FF) | `runs/top_route.rst` |
-| Top whole sign-off | SIGNOFF PASS | not signed off: every check passes but electrical (25 pins over the slew limit, worst 0.340 ns against 0.32) | `runs/top_route.rst` |
+| Top whole sign-off | SIGNOFF PASS | not signed off: electrical open on one pin at 0.337 ns against 0.32 (variant `eco3`; 25 pins on `eco2`, where every other check passed) | `runs/top_route.rst` |
 | SLVT share | at most 25% of cells | 10.2% slice, 2.0% top, routed (`scripts/check_slvt_share.py`) | `runs/top_route.rst` |
 | Starting utilization | 52% slice, 50% top | 51.3%, 49.9% | `runs/slice_outline.rst`, `runs/top_outline.rst` |
 | Outline | about 1.5:1 | 1.50:1 (280.15 by 420.66 um) | `runs/top_outline.rst` |
@@ -57,7 +58,7 @@ SRAM views).
 What is open stands in `signoff/pending`. The flat timing check fails on
 one hold path inside slice 1 (-11.8 ps at FF), which the slice alone passes
 at +4.4 ps; the scan shift check passes on all 40 chains of the routed top.
-`make signoff` runs every level to GDS, both ECO stages, the sign-off at both
+`make signoff` runs every level to GDS, the ECO stages, the sign-off at both
 levels and the own checks.
 
 `signoff run` is the project's sign-off. The project's own checks, each seen
