@@ -33,7 +33,7 @@ pme_top,exceptions,17
 pme_top,hold_slack_ns,0.000862
 pme_top,max_delays_ns,1
 pme_top,period_ns,1
-pme_top,power_mw,395.078
+pme_top,power_mw,395.079
 pme_top,setup_slack_ns,0.016946
 pme_top,synth_cells,30180
 pme_top,timed_endpoints,28357

@@ -270,7 +270,10 @@ pin would need a routing ECO, which was not run. In the whole sign-off of
 
     fail slew/func/SS: 1 pins over; worst place5012/A 0.3372 ns (at most 0.32) [open: ...]
 
-When this record was written the run had passed every check up to lvs and
-rtl (slack, clocks, ir, power, gatesim, routing and the rest), and its
-mutants and drc checks were still running; their result is not recorded
-here.
+The run took 21 minutes and ended::
+
+    PASS  drc          3 of 3 items passed, 1267 s
+    SIGNOFF OPEN pme_top (not signed off): 28 passed; open: electrical
+
+Every other check passed on ``eco3``, drc, lvs, ir, slack, clocks and levels
+among them; its figures are in ``runs/signoff.csv``.

@@ -46,7 +46,7 @@ SRAM views).
 | core_clk 1.0 GHz, slice | setup and hold at least 0, every mode and corner | setup +24.2 ps (SS), hold +4.4 ps (FF), after the ECO | `runs/slice_eco.rst` |
 | Slice whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `runs/slice_eco.rst` |
 | core_clk 1.0 GHz, top | setup and hold at least 0, every mode and corner | setup +16.9 ps (SS), hold +0.9 ps, by sign-off through the slice's views; flat across both levels setup +16.0 ps, hold -11.8 ps inside slice 1 (FF) | `runs/top_route.rst` |
-| Top whole sign-off | SIGNOFF PASS | not signed off: electrical open on one pin at 0.337 ns against 0.32 (variant `eco3`; 25 pins on `eco2`, where every other check passed) | `runs/top_route.rst` |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF OPEN on variant `eco3`: 28 checks pass, electrical open on one pin at 0.337 ns against 0.32 | `runs/top_route.rst` |
 | SLVT share | at most 25% of cells | 10.2% slice, 2.0% top, routed (`scripts/check_slvt_share.py`) | `runs/top_route.rst` |
 | Starting utilization | 52% slice, 50% top | 51.3%, 49.9% | `runs/slice_outline.rst`, `runs/top_outline.rst` |
 | Outline | about 1.5:1 | 1.50:1 (280.15 by 420.66 um) | `runs/top_outline.rst` |
