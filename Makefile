@@ -17,7 +17,7 @@ SLICE_VIEWS = build/pme_slice/abstract
 # the slice as signed off and placed at the top: the routed database after its ECO
 SLICE_ECO_RESULTS = build/pme_slice/results/asap7/pme_slice/eco
 # likewise the top as signed off
-TOP_ECO_RESULTS = build/pme_top/results/asap7/pme_top/eco3
+TOP_ECO_RESULTS = build/pme_top/results/asap7/pme_top/eco4
 OPENROAD_PYTHON = openroad -python -exit -threads $(NUM_CORES)
 
 .PHONY: check-ir-sum check-ir-sum-selftest all setup synth floorplan place cts route final \
@@ -146,8 +146,12 @@ top-final: top-route
 #       (scripts/eco_pdn_m7.tcl), on the first variant's final database; extraction and GDS
 # eco3: the drivers of the pins still over their slew limit take their SLVT flavor
 #       (scripts/eco_slew_vt.tcl), on the second variant's extraction; extraction and GDS
+# eco4: a clock buffer between each pair of slices' clock pins, at the end of the tap's channel
+#       wire, behind two BUFx4 that keep the slices' clock arrival where the top's tree expects
+#       it, and a buffer beside each slice output pin that drives a pin over its slew limit
+#       (scripts/eco_slice_pins.tcl), on the third variant; extraction and GDS
 top-eco: top-final
-	mkdir -p $(foreach variant,eco eco2 eco3,$(foreach kind,results logs reports objects,build/pme_top/$(kind)/asap7/pme_top/$(variant)))
+	mkdir -p $(foreach variant,eco eco2 eco3 eco4,$(foreach kind,results logs reports objects,build/pme_top/$(kind)/asap7/pme_top/$(variant)))
 	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/scripts/eco_repair_design.tcl 'CORNERS=slow fast' \
 	  PME_ECO_SOURCE=$(ROOT)/$(TOP_RESULTS) PME_ECO_MARGIN=10 RUN_LOG_NAME_STEM=eco
 	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/scripts/eco_pdn_m8.tcl PME_PDN_WIDTH_UM=1.4 \
@@ -161,6 +165,10 @@ top-eco: top-final
 	$(TOP_FLOW) FLOW_VARIANT=eco3 run RUN_SCRIPT=$(ROOT)/scripts/eco_slew_vt.tcl 'CORNERS=slow fast' \
 	  PME_ECO_SOURCE=$(ROOT)/build/pme_top/results/asap7/pme_top/eco2 RUN_LOG_NAME_STEM=eco3
 	$(TOP_FLOW) FLOW_VARIANT=eco3 do-6_report do-gds
+	$(TOP_FLOW) FLOW_VARIANT=eco4 run RUN_SCRIPT=$(ROOT)/scripts/eco_slice_pins.tcl 'CORNERS=slow fast' \
+	  PME_ECO_SOURCE=$(ROOT)/build/pme_top/results/asap7/pme_top/eco3 \
+	  'PME_ECO_CLOCK_DELAY=BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L' RUN_LOG_NAME_STEM=eco4
+	$(TOP_FLOW) FLOW_VARIANT=eco4 do-6_report do-gds
 
 top-timing:
 	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/report_timing.tcl PME_STAGE=$(STAGE) PME_STAGE_SDC=$(STAGE_SDC) RUN_LOG_NAME_STEM=timing_$(STAGE)

@@ -413,8 +413,8 @@ which the flow's report and GDS steps then take as a variant of their own
 (``eco``). The slice's views, its sign-off, the top's GDS and the own checks
 all use that variant.
 
-The top's ECO (``make top-eco``) has two variants, each taken from the
-previous one's extraction. In ``eco``, ``scripts/eco_repair_design.tcl``
+The top's ECO (``make top-eco``) has four variants, each taken from the
+previous one's result. In ``eco``, ``scripts/eco_repair_design.tcl``
 runs the flow's ``repair_design`` with the extracted parasitics at 10% slew
 and load margin, legalizes only the new and resized cells with every other
 cell locked, destroys the wires of their nets and routes them again, and
@@ -428,8 +428,16 @@ No signal is routed above M7 or over the slices' obstructions (the routed
 top had no M7 signal segment there). In ``eco3``, ``scripts/eco_slew_vt.tcl``
 gives the driver of each pin still over its slew limit the SLVT flavor of its
 own cell, with the extracted parasitics; a pin whose driver has no such
-flavor, such as one driven from inside a slice, is reported and left.
-Sign-off and the own checks read ``eco3``.
+flavor, such as one driven from inside a slice, is reported and left. In
+``eco4``, ``scripts/eco_slice_pins.tcl`` puts a ``BUFx12f`` between each
+pair of slices' clock pins in their channel, behind two ``BUFx4``, so that
+the tap's 105 um channel wire ends on one input and is common to both
+slices' trees (flat timing then credits its early and late delays to paths
+inside a slice), while the chain keeps the slices' clock arrival where the
+top's tree was balanced for it. It also puts a ``BUFx4f`` just outside each
+slice output pin that drives a pin over its slew limit. The new cells are
+legalized with every other cell locked and their nets routed again.
+Sign-off and the own checks read ``eco4``.
 
 Runs
 ----
