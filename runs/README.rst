@@ -37,6 +37,7 @@ pme_top    sign-off       +16.9     0          +1.1      ..       0     ..      
 pme_top    ECO sign-off   +16.9     0          +0.9      ..       0     ..           top_route.rst
 pme_top    eco2 sign-off  +16.9     0          +0.9      ..       0     ..           top_route.rst
 pme_top    eco3 sign-off  +16.9     0          +0.9      ..       0     ..           top_route.rst
+pme_top    eco4 sign-off  +16.5     0          +0.9      ..       0     ..           top_route.rst
 ========== ============== ========= ========== ========= ======== ===== ============ ==================================
 
 Slice areas are cells and macros (synthesis counts every flip-flop at the
@@ -64,5 +65,6 @@ margin of 15 ps. Its detailed-route rows are the router's counts after its
 second pass, in run 15 (stopped) and run 16 (with the M6 track patterns),
 then run 16's count at the end of routing. The top's sign-off rows are the
 command's figures through the slice's views, on run 16 and on the ECO
-variants ``eco``, ``eco2`` and ``eco3`` (``eco3`` swaps 24 drivers to SLVT); none of them is
-``SIGNOFF PASS``, see ``top_route.rst``.
+variants ``eco`` to ``eco4`` (``eco3`` swaps 24 drivers to SLVT, ``eco4``
+adds buffers beside the slices' pins); ``eco4``'s is ``SIGNOFF PASS`` and
+the earlier ones are not, see ``top_route.rst``.

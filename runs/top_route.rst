@@ -277,3 +277,100 @@ The run took 21 minutes and ended::
 
 Every other check passed on ``eco3``, drc, lvs, ir, slack, clocks and levels
 among them; its figures are in ``runs/signoff.csv``.
+
+Variant ``eco4``: buffers beside the slices' pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two findings of the earlier variants shared a cause: the top drove the
+slices' pins over long wires with nothing at the pin's end.
+
+- Clock. A probe in ``sta`` with the flat netlists and parasitics of
+  ``eco3`` (FF, ``func``) read the net from ``clock_trunk_tap0`` to slices 0
+  and 1: 33.5 fF of wire, 92.4 ps of wire delay and 279.7 ps of slew at
+  the slices' first clock buffers. The DEF has it on M4 along the 1.08 um
+  channel for 105 um, stepping between two tracks through M3 about every
+  8 um. The tap's output was the last point that launch and capture share,
+  so the 5% derates acted on the whole wire and on the slow first stage in
+  every path inside a slice, and flat hold was -11.8 ps on a path that the
+  slice alone passes at +4.4 ps.
+- Data. The pin left over the slew limit (``place5012/A``) was the far end
+  of the wire from slice 1's ``scan_out[6]``, driven from inside the slice.
+
+``scripts/eco_slice_pins.tcl`` (``make top-eco``, variant ``eco4`` on
+``eco3``) puts a ``BUFx12f`` between each pair of slices' clock pins in the
+channel, so that the long wire ends on one input and becomes common to both
+slices, and a ``BUFx4f`` 1.5 um outside each slice output pin that drives a
+pin over its slew limit. New cells are legalized with every other cell
+locked, and their nets are routed again.
+
+First try, a buffer alone at each pair: electrical passed (sign-off
+``--only timing``: only the pending rows, with nothing left under them,
+failed), but the lighter wire and the sharp edge brought the slices' clock
+about 50 ps earlier at FF. Flat timing then failed on skew (137.7 ps at SS,
+110.9 ps at FF) and on hold at the top (-11.4 ps from ``scan_in[0]``,
+whose budget counts from the mean arrival that the slices dominate, and
+-9.7 ps from slice 1 to a top register in ``shift``). At SS the slices'
+sinks spanned 423.0 to 521.6 ps and the top's 507.0 to 560.7 ps, so the
+slices needed 38 to 73 ps more at SS (skew at most 100, insertion at most
+595) and at least 11 ps more at FF.
+
+The delay was chosen in ``sta`` on that database by assigning the pair
+buffers a longer arc (``set_assigned_delay``), one session per value:
+
+====== ====== ================ =============== ============
+Corner Added  Insertion (ps)   Setup (ps)      Hold (ps)
+====== ====== ================ =============== ============
+SS     40     563.6            16.5            23.3
+SS     55     579.3            16.5            23.3
+SS     70     595.1            1.9             23.3
+FF     20     ..               ..              0.9
+FF     30     ..               ..              0.9
+FF     40     ..               ..              0.9
+====== ====== ================ =============== ============
+
+Two ``BUFx4`` ahead of each pair buffer (31 to 35 ps at FF and 52 to 62 ps
+at SS by the Liberty tables at light load) fall inside both windows. With
+them the ECO added 7 cells and routed 10 nets again to 0 violations, and the
+slices' sinks moved 52.2 ps later at SS (475.3 to 573.8 ps, top 507.0 to
+560.7) and 29.2 ps later at FF (310.0 to 383.5 ps, top 336.7 to 391.7). Flat timing
+on ``eco4`` (``make check-flat-timing``) passes::
+
+    corner mode     setup     hold  core max  core min core skew   apb max   apb min  apb skew
+    slow func        16.5     23.3     573.8     407.2      98.5      85.5      67.2       6.5
+    slow shift      626.2     23.3     573.8     407.2      98.5      85.5      67.2       6.5
+    fast func           -      0.9     391.7     267.1      81.7      54.8      41.4       6.6
+    fast shift          -      0.9     391.7     267.1      81.7      54.8      41.4       6.6
+    PASS flat timing
+
+The path that missed by 11.8 ps now has +5.4 ps (slice 0 to 3 alike), and
+the worst hold is the top's own +0.9 ps path into a context SRAM, the same
+as in sign-off. The skew of 98.5 ps is the slices' own spread at SS
+(475.3 to 573.8 ps), so no placement of the slices' clock against the top's
+can lower it: only a slice with a tighter tree can. The scan shift check passes on all 40 chains of ``eco4``'s netlist
+(37,632 scan flip-flops).
+
+Whole sign-off of ``eco4``
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``signoff/pending`` emptied (the command fails a row with nothing
+under it), ``signoff run signoff/pme_top.toml --record -j 13`` on ``eco4``
+took 28 minutes and ended::
+
+    PASS  electrical   13 of 13 items passed, 80 s
+    PASS  slack        36 of 36 items passed, 80 s
+    PASS  clocks       16 of 16 items passed, 329 s
+    PASS  ir           2 of 2 items passed, 546 s
+    PASS  lvs          7 of 7 items passed, 627 s
+    PASS  drc          3 of 3 items passed, 1420 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: ... power_mw=395.1 ... setup_slack_ns=0.016505 hold_slack_ns=0.000858 ...
+    SIGNOFF PASS pme_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Through the slice's views, setup is +16.5 ps at SS (from +16.9 on
+``eco3``) and hold +0.9 ps at FF, on the top's path into a context SRAM
+that no variant touched. The drop is unchanged: ``make check-ir-sum`` reads
+VDD 0.393 + 1.045 = 1.438% and VSS 0.598 + 2.172 = 2.770% (limit 3%).
+``make check-slvt``: 10.2% of the slice's cells and 2.1% of the top's are
+SLVT. ``make check-withdrawn`` passes on all 14 netlists and GDS files. The
+figures are in ``runs/signoff.csv``. The DRC deck again ran on the windows
+that the command drew, not on the whole die.

@@ -7,13 +7,11 @@ occurrence with its flow and end offset. Four identical match slices
 (`pme_slice`, hardened once and placed four times) sit under a top level
 (`pme_top`) in ASAP7, with 52 SRAM macros in all.
 
-The slice (`pme_slice`) is signed off: `signoff run` gives SIGNOFF PASS on
-its routed database after its ECO (`runs/slice_eco.rst`). The top (`pme_top`)
-is routed to GDS with the slices merged in and has been through the whole
-sign-off, but is not signed off: one pin (the wire from slice 1's
-`scan_out[6]` to its buffer) still exceeds the 0.32 ns slew limit at SS after
-its ECO, open in `signoff/pending`. The state of each target is in
-the table below and in `signoff/pending`.
+Both levels are signed off: `signoff run` gives SIGNOFF PASS on the slice's
+routed database after its ECO (`runs/slice_eco.rst`) and on the top's routed
+database with the slices merged in, after its ECO variant `eco4`
+(`runs/top_route.rst`). The state of each target is in the table below;
+`signoff/pending` is empty.
 
 <img src="runs/pme_top_route.png" alt="Routed block" width="240">
 
@@ -45,21 +43,22 @@ SRAM views).
 | Step loop | at most 4 cycles | 4 | bench `test=steploop` |
 | core_clk 1.0 GHz, slice | setup and hold at least 0, every mode and corner | setup +24.2 ps (SS), hold +4.4 ps (FF), after the ECO | `runs/slice_eco.rst` |
 | Slice whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `runs/slice_eco.rst` |
-| core_clk 1.0 GHz, top | setup and hold at least 0, every mode and corner | setup +16.9 ps (SS), hold +0.9 ps, by sign-off through the slice's views; flat across both levels setup +16.0 ps, hold -11.8 ps inside slice 1 (FF) | `runs/top_route.rst` |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF OPEN on variant `eco3`: 28 checks pass, electrical open on one pin at 0.337 ns against 0.32 | `runs/top_route.rst` |
-| SLVT share | at most 25% of cells | 10.2% slice, 2.0% top, routed (`scripts/check_slvt_share.py`) | `runs/top_route.rst` |
+| core_clk 1.0 GHz, top | setup and hold at least 0, every mode and corner | setup +16.5 ps (SS), hold +0.9 ps (FF), by sign-off through the slice's views; flat across both levels setup +16.5 ps, hold +0.9 ps (`scripts/flat_timing.py`), variant `eco4` | `runs/top_route.rst` |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF PASS on variant `eco4` | `runs/top_route.rst` |
+| SLVT share | at most 25% of cells | 10.2% slice, 2.1% top (variant `eco4`), routed (`scripts/check_slvt_share.py`) | `runs/top_route.rst` |
 | Starting utilization | 52% slice, 50% top | 51.3%, 49.9% | `runs/slice_outline.rst`, `runs/top_outline.rst` |
 | Outline | about 1.5:1 | 1.50:1 (280.15 by 420.66 um) | `runs/top_outline.rst` |
 | Slice clock | sign-off limits | arrival 0.272 ns mean (SS), skew 0.068 ns, port-register skew 0.025 ns | `runs/slice_eco.rst` |
-| Clock insertion and skew, flat | 595 ps, 100 ps | 582.6 ps, 99.6 ps (SS, `scripts/flat_timing.py`) | `runs/top_route.rst` |
+| Clock insertion and skew, flat | 595 ps, 100 ps | 573.8 ps, 98.5 ps (SS, `scripts/flat_timing.py`, variant `eco4`) | `runs/top_route.rst` |
 | Static IR drop | 3% per rail over both levels (0.6% slice, 2.4% top) | slice 0.393% VDD, 0.598% VSS; top 1.04% VDD, 2.17% VSS after the supply ECO (from 2.60% and 3.56%) | `runs/slice_eco.rst`, `runs/top_route.rst` |
 | Cells | about 110,000 | 227,292 at synthesis | `runs/lanes-choice.rst` |
 
-What is open stands in `signoff/pending`. The flat timing check fails on
-one hold path inside slice 1 (-11.8 ps at FF), which the slice alone passes
-at +4.4 ps; the scan shift check passes on all 40 chains of the routed top.
-`make signoff` runs every level to GDS, the ECO stages, the sign-off at both
-levels and the own checks.
+Nothing stands in `signoff/pending`. The flat timing check and the scan
+shift check (all 40 chains) pass on the top's variant `eco4`. The margins
+are thin: the flat skew of 98.5 ps is the slices' own spread at SS, the
+top's worst hold is +0.9 ps, and the slice's VSS drop is 0.598% against
+0.6%. `make signoff` runs every level to GDS, the ECO stages, the sign-off
+at both levels and the own checks.
 
 `signoff run` is the project's sign-off. The project's own checks, each seen
 to fail on a bad input in `make ci` or `make signoff`, are
@@ -72,7 +71,11 @@ routed netlists), `scripts/flat_timing.py` (both levels flat in `sta`, with
 insertion and skew), `scripts/ir_sum.py` (the two levels' drop on each rail)
 and `make check-bumps` (the top's power sources are the floorplan's feed
 points). The last setup misses of the routed slice are mended by
-`make slice-eco` (`scripts/eco_vt_swap.tcl`).
+`make slice-eco` (`scripts/eco_vt_swap.tcl`), and the top's last slew misses,
+drop and flat hold misses by the variants of `make top-eco`
+(`scripts/eco_repair_design.tcl`, `scripts/eco_pdn_m8.tcl`,
+`scripts/eco_pdn_m7.tcl`, `scripts/eco_slew_vt.tcl`,
+`scripts/eco_slice_pins.tcl`).
 
 ## Use
 
