@@ -328,6 +328,15 @@ FF     30     ..               ..              0.9
 FF     40     ..               ..              0.9
 ====== ====== ================ =============== ============
 
+.. image:: pme_top_eco4_channel.png
+
+The channel between slices 0 and 1 on ``eco4`` (x 150 to 280 um, y 99 to
+112 um; drawn by ``openroad -python -exit scripts/layout_picture.py
+6_final.odb pme_top_eco4_channel.png 1300 150 99 280.15 112``): the slices
+in green, clock cells in yellow, the tap at the channel's east end and the
+pair's buffer with its two delay buffers beside the slices' clock pins at
+x = 173.3 um.
+
 Two ``BUFx4`` ahead of each pair buffer (31 to 35 ps at FF and 52 to 62 ps
 at SS by the Liberty tables at light load) fall inside both windows. With
 them the ECO added 7 cells and routed 10 nets again to 0 violations, and the

@@ -1,4 +1,6 @@
-# run as: openroad -python -exit scripts/layout_picture.py DESIGN.odb PICTURE.png [WIDTH]
+# run as: openroad -python -exit scripts/layout_picture.py DESIGN.odb PICTURE.png [WIDTH [X0 Y0 X1 Y1]]
+# the optional window, in um, draws only that part of the die; clock tree and trunk cells
+# (names starting clock or clkbuf) take a color of their own
 
 import struct
 import sys
@@ -15,6 +17,7 @@ COLORS = {
     "macro": (200, 120, 60),
     "block": (150, 190, 120),
     "pin": (200, 30, 30),
+    "clock": (230, 180, 0),
     "edge": (0, 0, 0),
 }
 
@@ -38,6 +41,14 @@ def main():
     odb.read_db(db, sys.argv[1])
     block = db.getChip().getBlock()
     die = block.getDieArea()
+    if len(sys.argv) > 4:
+        if len(sys.argv) != 8:
+            sys.exit("layout_picture: a window takes four figures, X0 Y0 X1 Y1 in um")
+        unit = block.getDbUnitsPerMicron()
+        x0, y0, x1, y1 = (int(float(value) * unit) for value in sys.argv[4:8])
+        if not (die.xMin() <= x0 < x1 <= die.xMax() and die.yMin() <= y0 < y1 <= die.yMax()):
+            sys.exit("layout_picture: the window lies outside the die")
+        die = odb.Rect(x0, y0, x1, y1)
     width = int(sys.argv[3]) if len(sys.argv) > 3 else 1600
     scale = width / die.dx()
     height = max(1, int(die.dy() * scale))
@@ -68,6 +79,8 @@ def main():
             fill(box.xMin(), box.yMin(), box.xMax(), box.yMax(), COLORS["edge"], outline=True)
         elif master.getType() == "CORE":
             kind = "flop" if master.isSequential() else "cell"
+            if inst.getName().startswith(("clock", "clkbuf")):
+                kind = "clock"
             fill(box.xMin(), box.yMin(), box.xMax(), box.yMax(), COLORS[kind])
     for term in block.getBTerms():
         if term.getSigType() in ("POWER", "GROUND"):
