@@ -17,7 +17,7 @@ SLICE_VIEWS = build/pme_slice/abstract
 # the slice as signed off and placed at the top: the routed database after its ECO
 SLICE_ECO_RESULTS = build/pme_slice/results/asap7/pme_slice/eco
 # likewise the top as signed off
-TOP_ECO_RESULTS = build/pme_top/results/asap7/pme_top/eco4
+TOP_ECO_RESULTS = build/pme_top/results/asap7/pme_top/eco
 OPENROAD_PYTHON = openroad -python -exit -threads $(NUM_CORES)
 
 .PHONY: check-ir-sum check-ir-sum-selftest all setup synth floorplan place cts route final \
@@ -137,38 +137,14 @@ top-route: top-cts
 top-final: top-route
 	$(TOP_FLOW) finish
 
-# the routed top's last misses, in two ECO variants (doc/flow.rst, ECO):
-# eco:  repair_design at 10% margin with the extracted parasitics (scripts/eco_repair_design.tcl),
-#       the changed nets routed again; a second, 1.4 um M8 strap of each rail centered between
-#       the grid's 1.6 um pairs, 1.0 um from its neighbours as M8's wide-metal spacing asks
-#       (scripts/eco_pdn_m8.tcl); extraction and GDS
-# eco2: a second M7 strap of each rail over the slices, halfway between the grid's
-#       (scripts/eco_pdn_m7.tcl), on the first variant's final database; extraction and GDS
-# eco3: the drivers of the pins still over their slew limit take their SLVT flavor
-#       (scripts/eco_slew_vt.tcl), on the second variant's extraction; extraction and GDS
-# eco4: a clock buffer between each pair of slices' clock pins, at the end of the tap's channel
-#       wire, behind two BUFx4 that keep the slices' clock arrival where the top's tree expects
-#       it, and a buffer beside each slice output pin that drives a pin over its slew limit
-#       (scripts/eco_slice_pins.tcl), on the third variant; extraction and GDS
+# the routed top's last slew and load misses with the extracted parasitics, mended in the
+# variant eco by resizing, buffering and SLVT swaps (scripts/eco_top.tcl); extraction and GDS
+TOP_ECO_MARGIN ?= 10
 top-eco: top-final
-	mkdir -p $(foreach variant,eco eco2 eco3 eco4,$(foreach kind,results logs reports objects,build/pme_top/$(kind)/asap7/pme_top/$(variant)))
-	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/scripts/eco_repair_design.tcl 'CORNERS=slow fast' \
-	  PME_ECO_SOURCE=$(ROOT)/$(TOP_RESULTS) PME_ECO_MARGIN=10 RUN_LOG_NAME_STEM=eco
-	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/scripts/eco_pdn_m8.tcl PME_PDN_WIDTH_UM=1.4 \
-	  PME_PDN_SHIFT_VDD_UM=4.9 PME_PDN_SHIFT_VSS_UM=5.1 RUN_LOG_NAME_STEM=eco_pdn
+	mkdir -p $(foreach kind,results logs reports objects,build/pme_top/$(kind)/asap7/pme_top/eco)
+	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/scripts/eco_top.tcl 'CORNERS=slow fast' \
+	  PME_ECO_SOURCE=$(ROOT)/$(TOP_RESULTS) PME_ECO_MARGIN=$(TOP_ECO_MARGIN) RUN_LOG_NAME_STEM=eco
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
-	cp build/pme_top/results/asap7/pme_top/eco/6_final.odb build/pme_top/results/asap7/pme_top/eco2/6_1_fill.odb
-	cp build/pme_top/results/asap7/pme_top/eco/6_1_fill.sdc build/pme_top/results/asap7/pme_top/eco2/6_1_fill.sdc
-	$(TOP_FLOW) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(ROOT)/scripts/eco_pdn_m7.tcl PME_PDN_M7_SHIFT_UM=2.7 \
-	  PME_PDN_M7_BLOCK=pme_slice RUN_LOG_NAME_STEM=eco_pdn_m7
-	$(TOP_FLOW) FLOW_VARIANT=eco2 do-6_report do-gds
-	$(TOP_FLOW) FLOW_VARIANT=eco3 run RUN_SCRIPT=$(ROOT)/scripts/eco_slew_vt.tcl 'CORNERS=slow fast' \
-	  PME_ECO_SOURCE=$(ROOT)/build/pme_top/results/asap7/pme_top/eco2 RUN_LOG_NAME_STEM=eco3
-	$(TOP_FLOW) FLOW_VARIANT=eco3 do-6_report do-gds
-	$(TOP_FLOW) FLOW_VARIANT=eco4 run RUN_SCRIPT=$(ROOT)/scripts/eco_slice_pins.tcl 'CORNERS=slow fast' \
-	  PME_ECO_SOURCE=$(ROOT)/build/pme_top/results/asap7/pme_top/eco3 \
-	  'PME_ECO_CLOCK_DELAY=BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L' RUN_LOG_NAME_STEM=eco4
-	$(TOP_FLOW) FLOW_VARIANT=eco4 do-6_report do-gds
 
 top-timing:
 	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/report_timing.tcl PME_STAGE=$(STAGE) PME_STAGE_SDC=$(STAGE_SDC) RUN_LOG_NAME_STEM=timing_$(STAGE)

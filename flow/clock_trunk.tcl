@@ -89,9 +89,14 @@ proc pme_clock_trunk {port} {
     set y [expr {($south_y + $north_y) / 2}]
     set net [odb::dbNet_create $block ${port}_[[$south_pin getInst] getName]_[[$north_pin getInst] getName]]
     pme_trunk_buffer clock_trunk_tap$count BUFx12f_ASAP7_75t_L $center $net $port_x $y
+    # the pair's buffer between the two pins ends the tap's long channel wire, which is then
+    # common to both slices' trees, and drives the pins over about a micron
+    set pair [odb::dbNet_create $block ${port}_pair$count]
+    pme_trunk_buffer clock_trunk_pair$count BUFx12f_ASAP7_75t_L $net $pair \
+      [expr {($south_x + $north_x) / 2}] $y
     foreach iterm [list $south_pin $north_pin] {
       $iterm disconnect
-      $iterm connect $net
+      $iterm connect $pair
     }
     set tap_y [expr {$tap_y + $y}]
     incr count
@@ -320,12 +325,36 @@ proc pme_clock_trunk_balance {port master} {
   sta::worst_slack_cmd max
   set target [pme_trunk_slice_target $port]
 
+  # the slices later, where the register tree alone reaches the top's registers after the
+  # slices' registers: delay stages ahead of each pair buffer, beside it
+  set register_pins [pme_trunk_register_pins $branch 0]
+  set registers [pme_trunk_measure $register_pins]
+  if {$registers > $target} {
+    foreach inst [$block getInsts] {
+      if {![string match clock_trunk_pair* [$inst getName]]} { continue }
+      set pins {}
+      set middle {}
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { continue }
+        set slice [$iterm getInst]
+        lappend pins "[$slice getName]/[[$iterm getMTerm] getName]"
+        lassign [pme_trunk_block_insertion [[$slice getMaster] getName] [[$iterm getMTerm] getName]] early late
+        lappend middle [expr {($early + $late) / 2}]
+      }
+      lassign [$inst getLocation] x y
+      set x [expr {$x + [[$inst getMaster] getWidth]}]
+      pme_trunk_balance [$inst getName] [list [$inst findITerm A]] $pins \
+        [expr {$registers - [pme_trunk_mean $middle]}] $master $x $y
+    }
+    set target [pme_trunk_slice_target $port]
+  }
+
   lassign [[$block findInst clock_trunk_registers] getLocation] x y
   set loads {}
   foreach iterm [$branch getITerms] {
     if {![$iterm isOutputSignal]} { lappend loads $iterm }
   }
-  pme_trunk_balance [$branch getName] $loads [pme_trunk_register_pins $branch 0] $target $master $x $y
+  pme_trunk_balance [$branch getName] $loads $register_pins $target $master $x $y
 
   foreach gate [pme_trunk_gates $branch] {
     set pins [pme_trunk_register_pins [[$gate findITerm GCLK] getNet]]

@@ -3,8 +3,8 @@ design = "designs/pme_top.json"
 
 [files]
 synth = "build/pme_top/results/asap7/pme_top/base/1_2_yosys.v"
-odb = "build/pme_top/results/asap7/pme_top/eco4/6_final.odb"
-gds = "build/pme_top/results/asap7/pme_top/eco4/6_final.gds"
+odb = "build/pme_top/results/asap7/pme_top/eco/6_final.odb"
+gds = "build/pme_top/results/asap7/pme_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"

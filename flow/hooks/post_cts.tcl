@@ -8,6 +8,24 @@ pme_clock_upsize_leaves 45
 # port budgets follow the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1
 read_sdc $::env(PME_SDC)
+
+# sram inputs at the top
+# an SRAM is clocked behind a buffer of its own, whose routed wire made its clock later than
+# the estimate and left 0.9 ps of hold at the context table's data pins, so repair works to
+# a larger hold uncertainty at the SRAMs' clock pins; a pin's value replaces the clock's
+if {[info exists ::env(PME_SRAM_HOLD_UNCERTAINTY)]} {
+  set sram_clock_pins {}
+  foreach master $::env(PME_SRAMS) {
+    foreach cell [get_cells -quiet -filter "ref_name == $master" *] {
+      lappend sram_clock_pins {*}[get_pins -quiet -of_objects $cell -filter "name =~ *clk"]
+    }
+  }
+  if {![llength $sram_clock_pins]} {
+    utl::error FLW 936 "clock: no SRAM clock pin for the hold uncertainty"
+  }
+  set_clock_uncertainty -hold $::env(PME_SRAM_HOLD_UNCERTAINTY) $sram_clock_pins
+  utl::info FLW 935 "clock: hold uncertainty $::env(PME_SRAM_HOLD_UNCERTAINTY) ps at [llength $sram_clock_pins] SRAM clock pins"
+}
 estimate_parasitics -placement
 
 repair_timing_helper

@@ -7,10 +7,11 @@ pme_clock_detach_macros
 
 # trunk
 set branch [pme_clock_trunk core_clk]
-# the taps' nets end on the slices' clock pins, which are too narrow for the wide rule's access
+# the pair buffers' nets end on the slices' clock pins, which are too narrow for the wide
+# rule's access
 set ruled {}
 foreach cell $::pme_trunk_cells {
-  if {![string match clock_trunk_tap* [$cell getName]]} {
+  if {![string match clock_trunk_pair* [$cell getName]]} {
     lappend ruled [[[$cell findITerm Y] getNet] getName]
   }
 }

@@ -24,6 +24,8 @@ export SDC_FILE = $(PME_ROOT)/flow/pme_top/func.sdc
 
 # floorplan and power grid
 export PDN_TCL = $(PME_ROOT)/flow/pme_top/pdn.tcl
+# the grid's second M8 and M7 straps, drawn once pdngen has built the rest
+export POST_PDN_TCL = $(PME_ROOT)/flow/hooks/top_post_pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
@@ -40,4 +42,6 @@ export PRE_CTS_TCL = $(PME_ROOT)/flow/hooks/top_pre_cts.tcl
 # the slices' M6 pins get track patterns of their own before detailed routing
 export PRE_DETAIL_ROUTE_TCL = $(PME_ROOT)/flow/hooks/top_pre_detail_route.tcl
 
+# the functional constraints' 8 ps and 20 ps more
+export PME_SRAM_HOLD_UNCERTAINTY = 28
 export CTS_ARGS = -clk_nets apb_clk -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load

@@ -1,0 +1,190 @@
+# ECO on the routed top: the slew and load misses that appear only with the extracted
+# parasitics. repair_design resizes and buffers at a margin; a slice output that still drives
+# a pin over its limit gets a buffer just outside its pin, and any other driver still over
+# takes the SLVT flavor of its own cell. Only the changed cells are legalized, their nets are
+# routed again, and the fill is put back. Run through the flow's environment in the variant
+# that receives the result: make top-eco
+#
+#   PME_ECO_SOURCE   folder of the routed 6_final.odb, 6_final.spef and 6_final.sdc
+#   PME_ECO_MARGIN   slew and load margin of repair_design, percent
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(PME_ECO_SOURCE)/6_final.odb
+set ::clock_tree_built 1
+read_sdc $::env(PME_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(PME_ECO_SOURCE)/6_final.spef
+}
+set_propagated_clock [all_clocks]
+
+proc pme_eco_state {label} {
+  utl::info FLW 980 [format "eco %s: setup %.1f ps, hold %.1f ps, %d slew, %d load misses" $label \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# pins over their slew limit, from the checker's own list
+proc pme_eco_slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc pme_eco_driver {pin_name} {
+  set net [get_nets -of_objects [get_pins $pin_name]]
+  return [get_pins -quiet -of_objects $net -filter "direction == output"]
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+pme_eco_state before
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# resizing and buffering
+repair_design -slew_margin $::env(PME_ECO_MARGIN) -cap_margin $::env(PME_ECO_MARGIN)
+pme_eco_state "after repair_design"
+
+# slice outputs
+# the driver is inside the slice, so a buffer just outside the edge that holds its pin drives
+# the long top wire in its place
+set buffers 0
+foreach name [pme_eco_slew_pins] {
+  set driver [pme_eco_driver $name]
+  if {[llength $driver] != 1 || [get_property [get_cells -of_objects $driver] ref_name] ne "pme_slice"} {
+    continue
+  }
+  set driver_name [get_full_name $driver]
+  set net [get_nets -of_objects $driver]
+  set slice [$block findInst [file dirname $driver_name]]
+  lassign [[$slice findITerm [file tail $driver_name]] getAvgXY] found px py
+  set box [$slice getBBox]
+  set step [expr {round(1.5 * $dbu)}]
+  set best {}
+  foreach {distance point} [list \
+    [expr {abs($px - [$box xMin])}] [list [expr {[$box xMin] - $step}] $py] \
+    [expr {abs($px - [$box xMax])}] [list [expr {[$box xMax] + $step}] $py] \
+    [expr {abs($py - [$box yMin])}] [list $px [expr {[$box yMin] - $step}]] \
+    [expr {abs($py - [$box yMax])}] [list $px [expr {[$box yMax] + $step}]]] {
+    if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $point] }
+  }
+  lassign [lindex $best 1] bx by
+  set loads [lmap pin [get_pins -of_objects $net -filter "direction == input"] { get_full_name $pin }]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_full_name $net] -load_pins $loads \
+    -location [list [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]] \
+    -buffer_name slice_pin_buffer$buffers -net_name slice_pin_net$buffers
+  utl::info FLW 981 "eco: a buffer beside $driver_name drives [join $loads { }]"
+  incr buffers
+}
+
+# faster flavor
+# the SLVT cell drives harder on the same footprint and pins
+set swaps 0
+foreach name [pme_eco_slew_pins] {
+  set driver [pme_eco_driver $name]
+  if {[llength $driver] != 1} { continue }
+  set inst [get_cells -of_objects $driver]
+  if {![regsub {_ASAP7_75t_[LR]$} [get_property $inst ref_name] {_ASAP7_75t_SL} faster]} { continue }
+  set lib_cell [lindex [get_lib_cells -quiet */$faster] 0]
+  if {$lib_cell eq ""} { continue }
+  replace_cell $inst $lib_cell
+  incr swaps
+}
+pme_eco_state "after $buffers slice pin buffer(s) and $swaps SLVT swap(s)"
+foreach name [pme_eco_slew_pins] {
+  utl::warn FLW 982 "eco: $name stays over its slew limit"
+}
+
+# new and changed cells
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+
+# only the changed cells move in legalization; insert_buffer leaves new cells unplaced
+foreach inst $changed {
+  if {![dict exists $masters [$inst getName]]} { $inst setPlacementStatus PLACED }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $changed $inst] >= 0} { continue }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# their nets lose their wires and are routed again
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} { continue }
+    dict set nets [$net getName] $net
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 983 "eco: [llength $changed] cell(s) new or changed, [dict size $nets] net(s) routed again"
+global_route -end_incremental
+
+# the same detailed routing as the flow's, with the slices' M6 tracks, which the database keeps
+source $::env(PME_ROOT)/flow/hooks/top_pre_detail_route.tcl
+set arguments {}
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+if {[dict size $nets]} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1 {*}$arguments
+  set violations [detailed_route_num_drvs]
+  if {$violations} {
+    utl::error FLW 984 "eco: detailed routing left $violations violations"
+  }
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# the old extraction no longer holds for the new wires; the report step extracts again
+estimate_parasitics -global_routing
+pme_eco_state "after (global-route estimates)"
+set list [open $::env(RESULTS_DIR)/eco_cells.csv w]
+puts $list "instance,from,to"
+foreach inst $changed {
+  set name [$inst getName]
+  set from [expr {[dict exists $masters $name] ? [dict get $masters $name] : ""}]
+  puts $list "$name,$from,[[$inst getMaster] getName]"
+}
+close $list
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(PME_ECO_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
