@@ -285,10 +285,21 @@ signoff: final
 	signoff run signoff/pme_slice.toml || status=1; \
 	signoff run signoff/pme_top.toml || status=1; \
 	for check in check-bumps check-bumps-selftest check-withdrawn check-reset-x check-reset-x-selftest check-slvt check-slvt-selftest \
-	  check-scan check-scan-selftest check-flat-timing check-flat-timing-selftest check-ir-sum check-ir-sum-selftest; do \
+	  check-scan check-scan-selftest check-flat-timing check-flat-timing-selftest check-ir-sum check-ir-sum-selftest \
+	  cell-counts cell-counts-selftest; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
+
+# cell counts of both levels and of the block; a netlist with a statement that is not a cell
+# and a missing netlist must fail
+.PHONY: cell-counts cell-counts-selftest
+cell-counts:
+	scripts/cell_counts.py --slice $(SLICE_ECO_RESULTS)/6_final.v --top $(TOP_ECO_RESULTS)/6_final.v
+
+cell-counts-selftest:
+	! scripts/cell_counts.py --slice tests/cases/cell_counts/bad.v --top tests/cases/cell_counts/bad.v
+	! scripts/cell_counts.py --slice build/ci/no_such_netlist.v --top build/ci/no_such_netlist.v
 
 # the top's power sources in its sign-off configuration are the feed points that the floorplan
 # wrote; a copy with one point moved must fail, as must a missing floorplan

@@ -221,16 +221,28 @@ runs in the east margin, between the slices' obstructions and the core's
 edge. The port buffer drives a center buffer at the east end of the middle
 channel; the center drives a tap at the east end of each of the two channels
 where a pair of slices' clock pins face each other, and a branch buffer at
-the east edge of the strip. Each tap reaches its pair's pins along its
-channel, about 105 um. The trunk nets other than the taps' carry a rule of
-double spacing at the layers' own width (every layer admits only the widths
-of its width table, in which double the minimum width is not listed) and are
-estimated on M7. The tree builder is then
-given only the branch net and the clock gate's output, so it builds the
-register tree below the branch and leaves the trunk as placed. Delay stages
-are added to the branch, one at a time, while each brings the mean arrival at
-the top's registers closer to the slices' mean, which is read from the
-slice's slow view. ``apb_clk`` gets a tree of its own from the flow.
+the east edge of the strip. Each tap drives a pair buffer (``BUFx12f``) in
+its channel, midway between the pair's two clock pins, over about 105 um, and
+the pair buffer drives the two pins over about a micron. The long channel wire
+then lies ahead of the point where the two slices' trees part, so flat timing
+credits its early and late delays to paths inside a slice as common to launch
+and capture. Driven straight from the tap, that wire (33.5 fF, 92.4 ps of wire
+delay at SS) gave 280 ps of slew at the slices' first buffers at FF and cost
+paths inside a slice up to 11.8 ps of flat hold. The trunk nets other than the
+pair buffers' carry a rule of double spacing at the layers' own width (every
+layer admits only the widths of its width table, in which double the minimum
+width is not listed) and are estimated on M7. The tree builder is then given
+only the branch net and the clock gate's output, so it builds the register
+tree below the branch and leaves the trunk as placed.
+
+The arrivals are balanced on the placed tree at the slow corner. A slice's
+register arrival is its pin arrival plus the middle of the slice view's
+earliest and latest clock-tree path. If the top's registers are later than
+the slices, ``BUFx4f`` stages are added ahead of each pair buffer, beside it,
+one at a time while each brings the pair's mean nearer the registers'. Delay
+stages are then added to the branch in the same way while each brings the
+top's registers nearer the slices' mean. ``apb_clk`` gets a tree of its own
+from the flow.
 
 In the slice the tree builder works from the clock pin with buffers of
 three sizes (``BUFx8``, ``BUFx12f`` and ``BUFx16f``) and clusters of 30 sinks
@@ -247,6 +259,15 @@ slew are upsized, or split in two once at ``BUFx24``. Only flip-flop clock
 pins count there: the SRAMs also count as registers, and in one top run the
 split moved an SRAM's only clock pin to a twin buffer that the legalizer put
 far away, 158 ps of wire after it, which left 2,107 hold misses.
+
+An SRAM's own buffer hangs one level above the leaves, so the SRAM is clocked
+up to about 80 ps after the flip-flops that drive its inputs, and its 50 ps
+hold time adds to that. The routed wires made this worse than the estimates
+that repair works from: with the flow's 15 ps hold margin, sign-off read
+0.9 ps at the context table's data pins (run ``eco4``). At the top, repair
+after the tree therefore works to a hold uncertainty of 28 ps at the SRAM clock
+pins (the constraints' 8 ps and 20 ps more), which the flow's later stages keep
+in their constraints. Sign-off reads the functional constraints as written.
 
 The specification's limits on the tree (595 ps insertion, 100 ps skew across
 the levels) are measured flat by ``scripts/flat_timing.py`` after routing.
@@ -296,6 +317,33 @@ over everything, landing on the slices' M6 straps, and an M8 and M9 mesh
 are given a cut pitch of 0.078 and 0.114 um, because the default arrays break
 the V6 and V8 spacing rules. The supply bumps of each rail are 40 um apart,
 and their feed points are the M9 straps under each 16 um pad.
+
+The first routed top dropped 2.6% on VDD and 3.56% on VSS against 2.4%. The
+drop analysis put the largest currents (8 to 11 mA) at the M6-to-M7 vias of
+the first M7 strap over each slice's pins and in the M8 straps. Sign-off takes
+M7 to M9 at 0.401 ohm a square, so a 0.544 um M7 strap costs 0.74 ohm a micron
+on its way to the next M8 strap of its rail, up to 5 um away. Two more straps
+of each rail are therefore drawn once pdngen has built the grid, since pdngen
+lays only one stripe pattern a layer in a grid, and M7 stripes in the slices'
+macro grid leave the channels between the slices unrepaired (PDN-0179):
+
+* a second M8 strap of each rail, 1.4 um wide. Each 10 um M8 pitch holds the
+  two 1.6 um straps and the two new ones with 1.0 um between neighbours, the
+  spacing that M8's table asks beside metal 1.0 um wide or more
+  (1.6 + 1.6 + 1.4 + 1.4 + 4 x 1.0 = 10.0 um). Every M7 strap then has an M8
+  strap of its rail within 2.5 um. The new straps take the grid's M7-to-M8
+  and M8-to-M9 vias at the same places, with as many cut rows as 1.4 um holds
+  (18 of 21 and 12 of 14), which gives each rail 41 or 42 straps and about
+  3,300 vias;
+* a second M7 strap of each rail over each slice, halfway between the grid's
+  (2.7 um from them), inside the slice's M6 obstruction and clear of the
+  trunk's wires in the east margin, with vias down to the slice's M6 supply
+  pins and up to the M8 straps, at the places of the grid's own vias shifted
+  by the same offset. This halves the current of each via group on the
+  slices' pins and the M7 run to M8 (156 straps and 6,055 vias a rail).
+
+Both are procedures in ``flow/pme_top/pdn.tcl`` called by the flow's
+``POST_PDN_TCL`` hook. No signal is routed above M7.
 
 Drop estimate
 ~~~~~~~~~~~~~
@@ -413,31 +461,19 @@ which the flow's report and GDS steps then take as a variant of their own
 (``eco``). The slice's views, its sign-off, the top's GDS and the own checks
 all use that variant.
 
-The top's ECO (``make top-eco``) has four variants, each taken from the
-previous one's result. In ``eco``, ``scripts/eco_repair_design.tcl``
-runs the flow's ``repair_design`` with the extracted parasitics at 10% slew
-and load margin, legalizes only the new and resized cells with every other
-cell locked, destroys the wires of their nets and routes them again, and
-``scripts/eco_pdn_m8.tcl`` adds a second M8 strap of each rail, 1.4 um wide,
-centered between the grid's 1.6 um pairs at the 1.0 um that M8's table asks
-beside wide metal, with vias to the M7 and M9 straps of its rail that have
-as many cut rows as the narrower strap holds. In ``eco2``,
-``scripts/eco_pdn_m7.tcl`` adds a second M7 strap of each rail over each slice, halfway between the grid's, inside the slice's
-obstruction, with vias to the slice's M6 supply pins and to the M8 straps.
-No signal is routed above M7 or over the slices' obstructions (the routed
-top had no M7 signal segment there). In ``eco3``, ``scripts/eco_slew_vt.tcl``
-gives the driver of each pin still over its slew limit the SLVT flavor of its
-own cell, with the extracted parasitics; a pin whose driver has no such
-flavor, such as one driven from inside a slice, is reported and left. In
-``eco4``, ``scripts/eco_slice_pins.tcl`` puts a ``BUFx12f`` between each
-pair of slices' clock pins in their channel, behind two ``BUFx4``, so that
-the tap's 105 um channel wire ends on one input and is common to both
-slices' trees (flat timing then credits its early and late delays to paths
-inside a slice), while the chain keeps the slices' clock arrival where the
-top's tree was balanced for it. It also puts a ``BUFx4f`` just outside each
-slice output pin that drives a pin over its slew limit. The new cells are
-legalized with every other cell locked and their nets routed again.
-Sign-off and the own checks read ``eco4``.
+The top's ECO (``make top-eco``, ``scripts/eco_top.tcl``) works on the routed
+database with its extracted parasitics, in the variant ``eco``. The flow's
+repair judges the long top nets by global-route estimates, and the extraction
+reads more: the ingress stage's drivers of ``slice_seg_data`` reach the same
+pin of all four slices over about 310 um (83.7 fF on ``seg_data[113]`` in
+sign-off's extraction, 83.3 fF in the flow's own). The stage first runs
+``repair_design`` at 10% slew and load margin. A slice output that still
+drives a pin over its slew limit then gets a ``BUFx4f`` just outside its pin,
+and any other driver still over takes the SLVT flavor of its own cell. Only
+the new and changed cells are legalized, with every other cell locked, their
+nets lose their wires and are routed again, and the fill is put back. The
+changed cells are listed in ``eco_cells.csv`` beside the result. Sign-off and
+the own checks read ``eco``.
 
 Runs
 ----
