@@ -461,12 +461,21 @@ which the flow's report and GDS steps then take as a variant of their own
 (``eco``). The slice's views, its sign-off, the top's GDS and the own checks
 all use that variant.
 
+The flow's repair judges the long top nets by global-route estimates, and the
+extraction reads more. The ingress stage's drivers of ``slice_seg_data`` reach
+the same pin of all four slices over about 310 um, and ``seg_data[113]`` read
+59.9 fF from its global route, 83.3 fF in the flow's extraction and 83.7 fF in
+sign-off's (the first routed top, run 16). Over all nets of that top above
+40 fF, the extraction read 1.24 times the estimate at the median and 1.39
+times at the 90th percentile, while nets of 10 to 40 fF matched within 4%.
+The first routed top therefore had 45 pins over the slew limit, with the
+repair's common margin of 20%. At the top the repair keeps 40% of slew and
+load in hand, which covers the worst ratio of 1.56, and in a trial of the
+global-route step it resized 200 cells and added 224 buffers, against 49 and
+13 at 20%.
+
 The top's ECO (``make top-eco``, ``scripts/eco_top.tcl``) works on the routed
-database with its extracted parasitics, in the variant ``eco``. The flow's
-repair judges the long top nets by global-route estimates, and the extraction
-reads more: the ingress stage's drivers of ``slice_seg_data`` reach the same
-pin of all four slices over about 310 um (83.7 fF on ``seg_data[113]`` in
-sign-off's extraction, 83.3 fF in the flow's own). The stage first runs
+database with its extracted parasitics, in the variant ``eco``. The stage first runs
 ``repair_design`` at 10% slew and load margin. A slice output that still
 drives a pin over its slew limit then gets a ``BUFx4f`` just outside its pin,
 and any other driver still over takes the SLVT flavor of its own cell. Only

@@ -45,3 +45,10 @@ export PRE_DETAIL_ROUTE_TCL = $(PME_ROOT)/flow/hooks/top_pre_detail_route.tcl
 # the functional constraints' 8 ps and 20 ps more
 export PME_SRAM_HOLD_UNCERTAINTY = 28
 export CTS_ARGS = -clk_nets apb_clk -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# repair
+# the long top nets read more capacitance extracted than estimated from their global routes
+# (nets over 40 fF: 1.24 times at the median, 1.39 at the 90th percentile, 1.56 on the slices'
+# seg_data bus), so the top's repair keeps 40% of slew and load in hand against the common 20%
+export SLEW_MARGIN = 40
+export CAP_MARGIN = 40
