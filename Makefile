@@ -328,3 +328,4 @@ check-ir-sum-selftest:
 
 clean:
 	rm -rf build/pme_slice build/pme_top build/ci
+include flow/views.mk
