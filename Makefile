@@ -278,12 +278,14 @@ ci: setup check-withdrawn-selftest check-reset-x check-reset-x-selftest check-ir
 	$(MAKE) check-slvt check-slvt-selftest SLVT_NETLISTS="$(SLICE_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.v"
 
 # every level to GDS, the views of the routed slice, then sign-off and the own checks; a failing
-# check does not stop the others, and the target fails if any failed
+# check does not stop the others, and the target fails if any failed. SIGNOFF_ARGS=--release
+# applies the release bars
+SIGNOFF_ARGS ?=
 signoff: final
 	$(MAKE) slice-abstract
 	status=0; \
-	signoff run signoff/pme_slice.toml || status=1; \
-	signoff run signoff/pme_top.toml || status=1; \
+	signoff run signoff/pme_slice.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/pme_top.toml $(SIGNOFF_ARGS) || status=1; \
 	for check in check-bumps check-bumps-selftest check-withdrawn check-reset-x check-reset-x-selftest check-slvt check-slvt-selftest \
 	  check-scan check-scan-selftest check-flat-timing check-flat-timing-selftest check-ir-sum check-ir-sum-selftest \
 	  cell-counts cell-counts-selftest; do \
