@@ -1,6 +1,8 @@
 # run as: openroad -python -exit scripts/layout_picture.py DESIGN.odb PICTURE.png [WIDTH [X0 Y0 X1 Y1]]
+#   [--block BLOCK.odb]
 # the optional window, in um, draws only that part of the die; clock tree and trunk cells
-# (names starting clock or clkbuf) take a color of their own
+# (names starting clock or clkbuf) take a color of their own; with --block, every instance of
+# that hardened block is drawn with the block's own cells and macros
 
 import struct
 import sys
@@ -35,6 +37,15 @@ def write_png(path, width, height, pixels):
 
 
 def main():
+    inner = None
+    if "--block" in sys.argv:
+        index = sys.argv.index("--block")
+        if index + 1 >= len(sys.argv) or not Path(sys.argv[index + 1]).is_file():
+            sys.exit("layout_picture: --block needs the block's database")
+        inner_db = odb.dbDatabase.create()
+        odb.read_db(inner_db, sys.argv[index + 1])
+        inner = inner_db.getChip().getBlock()
+        del sys.argv[index:index + 2]
     if len(sys.argv) < 3 or not Path(sys.argv[1]).is_file():
         sys.exit("layout_picture: give a database and a picture name")
     db = odb.dbDatabase.create()
@@ -66,22 +77,52 @@ def main():
                     continue
                 pixels[(row + x) * 3:(row + x) * 3 + 3] = bytes(color)
 
-    core = block.getCoreArea()
-    fill(core.xMin(), core.yMin(), core.xMax(), core.yMax(), COLORS["core"])
-    for inst in block.getInsts():
-        if not inst.getPlacementStatus() in ("PLACED", "FIRM", "LOCKED", "COVER"):
-            continue
+    def draw_cell(inst, box, place):
         master = inst.getMaster()
-        box = inst.getBBox()
+        x0, y0, x1, y1 = place(box)
         if master.isBlock():
             kind = "block" if master.getName().startswith("pme_") else "macro"
-            fill(box.xMin(), box.yMin(), box.xMax(), box.yMax(), COLORS[kind])
-            fill(box.xMin(), box.yMin(), box.xMax(), box.yMax(), COLORS["edge"], outline=True)
+            fill(x0, y0, x1, y1, COLORS[kind])
+            fill(x0, y0, x1, y1, COLORS["edge"], outline=True)
         elif master.getType() == "CORE":
             kind = "flop" if master.isSequential() else "cell"
             if inst.getName().startswith(("clock", "clkbuf")):
                 kind = "clock"
-            fill(box.xMin(), box.yMin(), box.xMax(), box.yMax(), COLORS[kind])
+            fill(x0, y0, x1, y1, COLORS[kind])
+
+    core = block.getCoreArea()
+    fill(core.xMin(), core.yMin(), core.xMax(), core.yMax(), COLORS["core"])
+    if inner is not None:
+        drawn = 0
+        for inst in block.getInsts():
+            if inst.getMaster().getName() != inner.getName():
+                continue
+            box = inst.getBBox()
+            orient = inst.getOrient()
+            if orient not in ("R0", "MX"):
+                sys.exit(f"layout_picture: {inst.getName()} is {orient}, not R0 or MX")
+
+            def place(rect, box=box, orient=orient):
+                if orient == "R0":
+                    return (box.xMin() + rect.xMin(), box.yMin() + rect.yMin(),
+                            box.xMin() + rect.xMax(), box.yMin() + rect.yMax())
+                return (box.xMin() + rect.xMin(), box.yMax() - rect.yMax(),
+                        box.xMin() + rect.xMax(), box.yMax() - rect.yMin())
+
+            fill(box.xMin(), box.yMin(), box.xMax(), box.yMax(), COLORS["core"])
+            for cell in inner.getInsts():
+                if cell.getPlacementStatus() in ("PLACED", "FIRM", "LOCKED", "COVER"):
+                    draw_cell(cell, cell.getBBox(), place)
+            fill(box.xMin(), box.yMin(), box.xMax(), box.yMax(), COLORS["edge"], outline=True)
+            drawn += 1
+        if not drawn:
+            sys.exit(f"layout_picture: no instance of {inner.getName()}")
+    for inst in block.getInsts():
+        if inner is not None and inst.getMaster().getName() == inner.getName():
+            continue
+        if not inst.getPlacementStatus() in ("PLACED", "FIRM", "LOCKED", "COVER"):
+            continue
+        draw_cell(inst, inst.getBBox(), lambda rect: (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()))
     for term in block.getBTerms():
         if term.getSigType() in ("POWER", "GROUND"):
             continue
