@@ -268,6 +268,9 @@ that repair works from: with the flow's 15 ps hold margin, sign-off read
 after the tree therefore works to a hold uncertainty of 28 ps at the SRAM clock
 pins (the constraints' 8 ps and 20 ps more), which the flow's later stages keep
 in their constraints. Sign-off reads the functional constraints as written.
+In the release run (run record ``release_1_0``) the top's worst hold was then
++5.8 ps, between two flip-flops of a request buffer, and no SRAM path was
+among the worst.
 
 The specification's limits on the tree (595 ps insertion, 100 ps skew across
 the levels) are measured flat by ``scripts/flat_timing.py`` after routing.

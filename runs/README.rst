@@ -38,6 +38,9 @@ pme_top    ECO sign-off   +16.9     0          +0.9      ..       0     ..      
 pme_top    eco2 sign-off  +16.9     0          +0.9      ..       0     ..           top_route.rst
 pme_top    eco3 sign-off  +16.9     0          +0.9      ..       0     ..           top_route.rst
 pme_top    eco4 sign-off  +16.5     0          +0.9      ..       0     ..           top_route.rst
+pme_slice  release        +24.2     0          +4.4      0        0     7,350        release_1_0.rst
+pme_top    global route   met       0          +15.0     0        ..    ..           release_1_0.rst
+pme_top    release        +30.1     0          +5.8      0        0     5,183        release_1_0.rst
 ========== ============== ========= ========== ========= ======== ===== ============ ==================================
 
 Slice areas are cells and macros (synthesis counts every flip-flop at the
@@ -68,3 +71,9 @@ command's figures through the slice's views, on run 16 and on the ECO
 variants ``eco`` to ``eco4`` (``eco3`` swaps 24 drivers to SLVT, ``eco4``
 adds buffers beside the slices' pins); ``eco4``'s is ``SIGNOFF PASS`` and
 the earlier ones are not, see ``top_route.rst``.
+
+The release rows are of the clean run (``release_1_0.rst``): the slice's row
+is its sign-off after its ECO, the top's global-route row is the flow's own
+repair with the global routes, and its last row is the sign-off of the top,
+whose ECO stage changed no cell. Their area column is the cell area of
+sign-off's report.
