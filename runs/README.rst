@@ -3,8 +3,7 @@ Runs
 
 Figures after placement use ideal clocks, placement parasitics and the SRAMs'
 typical-only views, so they are estimates. Setup is read at the slow corner
-and hold at the fast one. DRC counts come only from detailed routing, which
-has not yet finished at either level.
+and hold at the fast one. DRC counts are the detailed router's.
 
 ========== ============== ========= ========== ========= ======== ===== ============ ==================================
 Level      Stage          WNS (ps)  TNS (ps)   Hold (ps) Overflow DRC   Area (um2)   Record

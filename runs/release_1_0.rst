@@ -174,6 +174,35 @@ still rewriting the slice's report, so it read no power for the slices
 gave ``SIGNOFF PASS`` (28 checks, the record check not applicable) and the
 figures of the table above (cell area 5,182.59 um2, wire 366,032 um).
 
+Release 1.0
+-----------
+
+The release was signed off from commit ``a2d83c8``, which holds the figures
+above in ``runs/signoff.csv``. Its checkout equals the build's in every flow
+input (``git diff df55403 a2d83c8`` adds ``flow/views.mk`` and changes only
+the Makefile's sign-off arguments and its include of the views' rules, the
+views' scripts, the layout picture's script, records and documents). On
+that checkout and this build:
+
+========================== ====================================================
+Step                       Result
+========================== ====================================================
+slice sign-off, release    SIGNOFF PASS, 27 checks, the record check against
+                           ``runs/signoff.csv`` passed (10 min)
+top sign-off, release      SIGNOFF PASS, 29 checks, the record check passed
+                           (20 min)
+``make views``             every view of both levels written and read back,
+                           status 0 (4 min 41 s)
+========================== ====================================================
+
+The sign-off steps are ``signoff run signoff/LEVEL.toml --release``.
+``make views`` wrote into ``build/views/pme_slice`` and ``build/views/pme_top``
+the database, GDS, LEF, Liberty at SS, TT and FF, the netlist with and without
+physical cells, the SPEF and the SDC of both modes, and the setup script into
+``build/views``. The read-back passed on every view (layout, GDS, Liberty,
+timing with the netlist and SPEF, and the withdrawn macro in none of 9 files
+a level).
+
 Not done
 --------
 
