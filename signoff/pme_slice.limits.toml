@@ -29,3 +29,8 @@ macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeram7_256x32 = 3.0
 macro_mw.fakeram_32x46 = 3.0
 macro_mw.fakeregfile_128x64 = 3.0
+
+# outline fixed at rtl freeze: 211.032 x 102.60 um from the measured areas at 52%
+[[goal]]
+figure = "die_area_um2"
+max = 21652

@@ -73,3 +73,8 @@ min = 16.0
 [[goal]]
 figure = "bench_step_loop_cycles"
 max = 4
+
+# outline fixed at rtl freeze: 280.152 x 420.66 um from the measured areas at 50%
+[[goal]]
+figure = "die_area_um2"
+max = 117849
