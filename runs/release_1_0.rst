@@ -177,25 +177,33 @@ figures of the table above (cell area 5,182.59 um2, wire 366,032 um).
 Release 1.0
 -----------
 
-The release was signed off from commit ``a2d83c8``, which holds the figures
-above in ``runs/signoff.csv``. Its checkout equals the build's in every flow
-input (``git diff df55403 a2d83c8`` adds ``flow/views.mk`` and changes only
-the Makefile's sign-off arguments and its include of the views' rules, the
-views' scripts, the layout picture's script, records and documents). On
-that checkout and this build:
+The release was signed off from commit ``6fbed74``. It holds the figures
+above in ``runs/signoff.csv`` and the limits copied from the updated lock,
+which add the outline fixed at RTL freeze as a goal on ``die_area_um2``
+(21,652 um2 for the slice, 117,849 um2 for the top). Its checkout equals the
+build's in every flow input (``git diff df55403 6fbed74`` adds
+``flow/views.mk`` and changes only the Makefile's sign-off arguments and its
+include of the views' rules, the views' scripts, the layout picture's script,
+the two limits files, records and documents). On that checkout and this
+build, with the lock reachable from the clone so that the lock check ran:
 
 ========================== ====================================================
 Step                       Result
 ========================== ====================================================
-slice sign-off, release    SIGNOFF PASS, 27 checks, the record check against
-                           ``runs/signoff.csv`` passed (10 min)
-top sign-off, release      SIGNOFF PASS, 29 checks, the record check passed
-                           (20 min)
+slice sign-off, release    SIGNOFF PASS, 29 checks with lock and goals, the
+                           record check against ``runs/signoff.csv`` passed
+                           (11 min)
+top sign-off, release      SIGNOFF PASS, 30 checks with lock and goals, the
+                           record check passed (23 min)
 ``make views``             every view of both levels written and read back,
-                           status 0 (4 min 41 s)
+                           status 0 (4 min 50 s)
 ========================== ====================================================
 
-The sign-off steps are ``signoff run signoff/LEVEL.toml --release``.
+The sign-off steps are ``signoff run signoff/LEVEL.toml --release``. A first
+pass of both at ``a2d83c8`` also gave ``SIGNOFF PASS`` under the release bars
+(27 and 29 checks), but the clone had no lock to compare with, and its limits
+files still lacked the outline goal, so it was repeated at ``6fbed74``.
+
 ``make views`` wrote into ``build/views/pme_slice`` and ``build/views/pme_top``
 the database, GDS, LEF, Liberty at SS, TT and FF, the netlist with and without
 physical cells, the SPEF and the SDC of both modes, and the setup script into

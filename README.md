@@ -28,7 +28,7 @@ changed between them). Figures of `signoff run` are the command's own.
 | Step loop | at most 4 cycles | 4 | bench `test=steploop` |
 | core_clk 1.0 GHz, slice | setup and hold at least 0, every mode and corner | setup +24.2 ps (SS), hold +4.4 ps (FF) | release run |
 | core_clk 1.0 GHz, top | setup and hold at least 0, every mode and corner | setup +30.1 ps (SS), hold +5.8 ps (FF) through the slice's views; flat across both levels setup +12.8 ps, hold +5.5 ps | release run |
-| Whole sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS, slice 27 checks, top 29 checks | release run |
+| Whole sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS under the release bars, slice 29 checks, top 30 checks | release run, commit `6fbed74` |
 | Clock insertion and skew, flat | 595 ps, 100 ps | 585.5 ps and 86.6 ps at SS, 395.8 ps and 71.4 ps at FF (`scripts/flat_timing.py`) | release run |
 | Static IR drop | 3% a rail over both levels (0.6% slice, 2.4% top) | slice 0.393% VDD, 0.598% VSS; top 1.288% VDD, 2.172% VSS; sums 1.681% and 2.770% | release run |
 | Slew and load | sign-off limits | no pin over, worst 0.3177 ns against 0.32 ns at the top | release run |
@@ -65,7 +65,7 @@ Open, each within the specification's limits:
 
 ## Release 1.0
 
-Release 1.0 was signed off from commit `a2d83c8` under the release bars
+Release 1.0 was signed off from commit `6fbed74` under the release bars
 (`signoff run --release`, nothing open) at both levels, on the build of the
 clean run in `runs/release_1_0.rst`, whose flow inputs equal that commit's.
 `make views` on the same commit and build wrote every hand-off view and read
