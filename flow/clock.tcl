@@ -195,3 +195,158 @@ proc pme_clock_upsize_leaves {limit} {
     if {!$resized} { break }
   }
 }
+
+# latest arrival of a rising clock edge at a pin at the slow corner, in ps, or "" untimed
+proc pme_clock_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set late ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {slow} [$path tag]]} { continue }
+    if {$late eq "" || [$path arrival] > $late} { set late [$path arrival] }
+  }
+  $paths finish
+  if {$late eq ""} { return "" }
+  return [expr {$late * 1e12}]
+}
+
+# the buffer that drives a net, or "" if a cell of another kind or a port drives it
+proc pme_clock_buffer_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} { return $inst }
+      return ""
+    }
+  }
+  return ""
+}
+
+# arrivals at the clock pins of the flip-flops, by leaf net, and of the SRAMs
+proc pme_clock_arrivals {} {
+  estimate_parasitics -placement
+  # the arrivals are read from the timing graph, which a slack query brings up to date
+  sta::worst_slack_cmd max
+  set leaves [dict create]
+  set srams {}
+  set all {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+    set arrival [pme_clock_arrival $pin]
+    if {$arrival eq ""} { continue }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} {
+      lappend srams [list [get_full_name $pin] $net $arrival]
+      continue
+    }
+    lappend all $arrival
+    if {![dict exists $leaves $net] || [dict get $leaves $net] < $arrival} {
+      dict set leaves $net $arrival
+    }
+  }
+  set all [lsort -real $all]
+  set n [llength $all]
+  if {$n < 100} { utl::error FLW 939 "clock: only $n flip-flop clock pins are timed" }
+  return [list [lindex $all [expr {$n / 100}]] [lindex $all [expr {99 * $n / 100}]] \
+    [lindex $all 0] [lindex $all end] $leaves $srams]
+}
+
+# The tree builder balances each clock gate's branch on its own, and one leaf of a lane's gated
+# branch clocked its flip-flops 15 ps before the first percentile of the slice's flip-flops; an
+# SRAM's buffer at the far end of its parent net clocked that SRAM 10 ps after the 99th. Both set
+# the slice's clock spread, and so the block's skew at the top. With the arrivals estimated after
+# the tree, a leaf whose latest flip-flop is clocked more than 'margin' ps before the first
+# percentile gets a buffer of its driver's size between the driver and those flip-flops, and an SRAM
+# clocked after the 99th percentile has its buffer fed one level up the tree, by a buffer beside
+# its parent net's driver. A change that overshoots the other bound, or gains nothing, is taken
+# back.
+proc pme_clock_balance {margin} {
+  set block [ord::get_db_block]
+  lassign [pme_clock_arrivals] low high earliest latest leaves srams
+  utl::info FLW 937 "clock: flip-flops from [format %.1f $earliest] to [format %.1f $latest] ps, 1st to 99th percentile [format %.1f $low] to [format %.1f $high] ps, estimated"
+  set delayed {}
+  dict for {net arrival} $leaves {
+    if {$arrival >= $low - $margin} { continue }
+    set driver [pme_clock_buffer_of $net]
+    if {$driver eq ""} { continue }
+    set index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_leaf_delay_*]]
+    set buffer [odb::dbInst_create $block [$driver getMaster] clock_leaf_delay_$index]
+    set out [odb::dbNet_create $block clock_leaf_delay_net_$index]
+    $out setSigType CLOCK
+    # its flip-flops only: the clock buffers that a leaf net may also drive lead to later leaves
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        lappend sinks $iterm
+      }
+    }
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend delayed [list $buffer $net $out $sinks $arrival]
+  }
+  set moved {}
+  foreach sram $srams {
+    lassign $sram name net arrival
+    if {$arrival <= $high} { continue }
+    set buffer [pme_clock_buffer_of $net]
+    if {$buffer eq "" || ![string match clock_sram_buffer_* [$buffer getName]]} { continue }
+    set parent [[$buffer findITerm A] getNet]
+    set parent_driver [pme_clock_buffer_of $parent]
+    if {$parent_driver eq ""} { continue }
+    set grandparent [[$parent_driver findITerm A] getNet]
+    # a feed buffer beside the parent's driver, on the grandparent net, drives the wire to the
+    # SRAM's buffer: the SRAM keeps the flip-flops' depth, and the grandparent net, which also
+    # clocks the parent's other leaves, takes one short branch only
+    set index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_sram_feed_*]]
+    set feed [odb::dbInst_create $block [$parent_driver getMaster] clock_sram_feed_$index]
+    set feed_net [odb::dbNet_create $block clock_sram_feed_net_$index]
+    $feed_net setSigType CLOCK
+    [$feed findITerm A] connect $grandparent
+    [$feed findITerm Y] connect $feed_net
+    $feed setLocation {*}[$parent_driver getLocation]
+    $feed setPlacementStatus PLACED
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $feed_net
+    lappend moved [list $name $buffer $parent $feed $feed_net $arrival]
+  }
+  if {![llength $delayed] && ![llength $moved]} {
+    utl::info FLW 938 "clock: no leaf before the 1st percentile and no SRAM after the 99th"
+    return
+  }
+  lassign [pme_clock_arrivals] new_low new_high new_earliest new_latest new_leaves new_srams
+  foreach item $delayed {
+    lassign $item buffer net out sinks arrival
+    set now [dict get $new_leaves $out]
+    if {$now > $high} {
+      foreach iterm $sinks { $iterm disconnect; $iterm connect $net }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $out
+      utl::info FLW 942 "clock: leaf [$net getName] at [format %.1f $arrival] ps would be clocked at [format %.1f $now] ps behind a buffer; left as it was"
+    } else {
+      utl::info FLW 943 "clock: leaf [$net getName] from [format %.1f $arrival] to [format %.1f $now] ps behind [$buffer getName]"
+    }
+  }
+  foreach item $moved {
+    lassign $item name buffer parent feed feed_net arrival
+    set now [lindex [lsearch -exact -inline -index 0 $new_srams $name] 2]
+    if {$now < $low || $now >= $arrival} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $parent
+      odb::dbInst_destroy $feed
+      odb::dbNet_destroy $feed_net
+      utl::info FLW 944 "clock: $name at [format %.1f $arrival] ps would be clocked at [format %.1f $now] ps behind a feed one level up; left as it was"
+    } else {
+      utl::info FLW 945 "clock: $name from [format %.1f $arrival] to [format %.1f $now] ps, [$buffer getName] behind [$feed getName] one level up"
+    }
+  }
+  lassign [pme_clock_arrivals] low high earliest latest leaves srams
+  set sram_arrivals [lsort -real [lmap sram $srams {lindex $sram 2}]]
+  utl::info FLW 946 "clock: flip-flops now from [format %.1f $earliest] to [format %.1f $latest] ps, SRAMs from [format %.1f [lindex $sram_arrivals 0]] to [format %.1f [lindex $sram_arrivals end]] ps, estimated"
+}

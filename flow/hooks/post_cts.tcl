@@ -4,6 +4,11 @@ set_propagated_clock [all_clocks]
 # sign-off allows 60 ps of clock slew at the typical corner, about 66 ps at the slow one
 # once routed; the placement estimate read up to 20 ps less than the routed slice
 pme_clock_upsize_leaves 45
+# the earliest leaf and the latest SRAMs brought within the flip-flops' spread (flow/clock.tcl);
+# the top's flip-flops are few and its trunk is balanced to the slices' views in its own step
+if {[info exists ::env(PME_CLOCK_BALANCE)] && $::env(PME_CLOCK_BALANCE)} {
+  pme_clock_balance 10
+}
 
 # port budgets follow the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1

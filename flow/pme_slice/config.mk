@@ -11,6 +11,7 @@ export SDC_FILE = $(PME_ROOT)/flow/pme_slice/func.sdc
 
 # floorplan and power grid
 export PDN_TCL = $(PME_ROOT)/flow/pme_slice/pdn.tcl
+export POST_PDN_TCL = $(PME_ROOT)/flow/hooks/slice_post_pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.62
@@ -20,3 +21,6 @@ export PLACE_DENSITY = 0.62
 # two sizes in clusters of 16 sinks within 15 um gave 369 ps, and edges fast enough for the
 # 60 ps limit at all but a few pins, whose leaf buffers the hook then upsizes
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -sink_clustering_size 16 -sink_clustering_max_diameter 15
+# the earliest leaf and the latest SRAM clock pins are brought within the flip-flops' spread
+# after the tree (flow/clock.tcl, pme_clock_balance)
+export PME_CLOCK_BALANCE = 1
