@@ -247,7 +247,7 @@ proc pme_clock_arrivals {} {
   }
   set all [lsort -real $all]
   set n [llength $all]
-  if {$n < 100} { utl::error FLW 939 "clock: only $n flip-flop clock pins are timed" }
+  if {$n < 100} { utl::error FLW 954 "clock: only $n flip-flop clock pins are timed" }
   return [list [lindex $all [expr {$n / 100}]] [lindex $all [expr {99 * $n / 100}]] \
     [lindex $all 0] [lindex $all end] $leaves $srams]
 }
@@ -264,7 +264,7 @@ proc pme_clock_arrivals {} {
 proc pme_clock_balance {margin} {
   set block [ord::get_db_block]
   lassign [pme_clock_arrivals] low high earliest latest leaves srams
-  utl::info FLW 937 "clock: flip-flops from [format %.1f $earliest] to [format %.1f $latest] ps, 1st to 99th percentile [format %.1f $low] to [format %.1f $high] ps, estimated"
+  utl::info FLW 952 "clock: flip-flops from [format %.1f $earliest] to [format %.1f $latest] ps, 1st to 99th percentile [format %.1f $low] to [format %.1f $high] ps, estimated"
   set delayed {}
   dict for {net arrival} $leaves {
     if {$arrival >= $low - $margin} { continue }
@@ -317,7 +317,7 @@ proc pme_clock_balance {margin} {
     lappend moved [list $name $buffer $parent $feed $feed_net $arrival]
   }
   if {![llength $delayed] && ![llength $moved]} {
-    utl::info FLW 938 "clock: no leaf before the 1st percentile and no SRAM after the 99th"
+    utl::info FLW 953 "clock: no leaf before the 1st percentile and no SRAM after the 99th"
     return
   }
   lassign [pme_clock_arrivals] new_low new_high new_earliest new_latest new_leaves new_srams
@@ -328,9 +328,9 @@ proc pme_clock_balance {margin} {
       foreach iterm $sinks { $iterm disconnect; $iterm connect $net }
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $out
-      utl::info FLW 942 "clock: leaf [$net getName] at [format %.1f $arrival] ps would be clocked at [format %.1f $now] ps behind a buffer; left as it was"
+      utl::info FLW 955 "clock: leaf [$net getName] at [format %.1f $arrival] ps would be clocked at [format %.1f $now] ps behind a buffer; left as it was"
     } else {
-      utl::info FLW 943 "clock: leaf [$net getName] from [format %.1f $arrival] to [format %.1f $now] ps behind [$buffer getName]"
+      utl::info FLW 956 "clock: leaf [$net getName] from [format %.1f $arrival] to [format %.1f $now] ps behind [$buffer getName]"
     }
   }
   foreach item $moved {
@@ -341,12 +341,12 @@ proc pme_clock_balance {margin} {
       [$buffer findITerm A] connect $parent
       odb::dbInst_destroy $feed
       odb::dbNet_destroy $feed_net
-      utl::info FLW 944 "clock: $name at [format %.1f $arrival] ps would be clocked at [format %.1f $now] ps behind a feed one level up; left as it was"
+      utl::info FLW 957 "clock: $name at [format %.1f $arrival] ps would be clocked at [format %.1f $now] ps behind a feed one level up; left as it was"
     } else {
-      utl::info FLW 945 "clock: $name from [format %.1f $arrival] to [format %.1f $now] ps, [$buffer getName] behind [$feed getName] one level up"
+      utl::info FLW 958 "clock: $name from [format %.1f $arrival] to [format %.1f $now] ps, [$buffer getName] behind [$feed getName] one level up"
     }
   }
   lassign [pme_clock_arrivals] low high earliest latest leaves srams
   set sram_arrivals [lsort -real [lmap sram $srams {lindex $sram 2}]]
-  utl::info FLW 946 "clock: flip-flops now from [format %.1f $earliest] to [format %.1f $latest] ps, SRAMs from [format %.1f [lindex $sram_arrivals 0]] to [format %.1f [lindex $sram_arrivals end]] ps, estimated"
+  utl::info FLW 959 "clock: flip-flops now from [format %.1f $earliest] to [format %.1f $latest] ps, SRAMs from [format %.1f [lindex $sram_arrivals 0]] to [format %.1f [lindex $sram_arrivals end]] ps, estimated"
 }

@@ -6,7 +6,7 @@ read_db $::env(RESULTS_DIR)/$::env(PME_STAGE).odb
 # with several corners loaded, every view gets the slow corner's clock-to-output
 set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
-  utl::error FLW 910 "write one corner a session, not $corner"
+  utl::error FLW 948 "write one corner a session, not $corner"
 }
 
 # constraints from the source, where PME_VIEW leaves the clock port undriven

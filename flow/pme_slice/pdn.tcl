@@ -68,7 +68,7 @@ proc pme_pdn_row_end_straps {reach_um inset_um} {
     }
     if {$pitch} { break }
   }
-  if {!$pitch} { utl::error FLW 940 "pdn: no pair of M5 straps in the grid" }
+  if {!$pitch} { utl::error FLW 950 "pdn: no pair of M5 straps in the grid" }
 
   # row ends beside a macro, grouped over the rows that share them
   set ends [dict create]
@@ -142,5 +142,5 @@ proc pme_pdn_row_end_straps {reach_um inset_um} {
       incr added
     }
   }
-  utl::info FLW 941 "pdn: M5 straps of both rails at $added row ends beside macros; $skipped rows end within [format %.2f $reach_um] um of a strap or have none to copy"
+  utl::info FLW 951 "pdn: M5 straps of both rails at $added row ends beside macros; $skipped rows end within [format %.2f $reach_um] um of a strap or have none to copy"
 }
