@@ -244,10 +244,10 @@ stages are then added to the branch in the same way while each brings the
 top's registers nearer the slices' mean. ``apb_clk`` gets a tree of its own
 from the flow.
 
-In the slice the tree builder works from the clock pin with buffers of
-three sizes (``BUFx8``, ``BUFx12f`` and ``BUFx16f``) and clusters of 30 sinks
-within 30 um, which at placement brought the latest register from 390 ps to
-351 ps against the tool's own choice of ``BUFx24`` throughout. At both levels
+In the slice the tree builder works from the clock pin with buffers of two
+sizes (``BUFx12f`` and ``BUFx16f``) in clusters of 16 sinks within 15 um
+(``flow/pme_slice/config.mk``), against the tool's own choice of ``BUFx24``
+throughout, whose latest register was at 390 ps at placement. At both levels
 clock wires are estimated on the layer they use (M5 in the slice), and the
 SRAM clock pins are taken off the clock before the tree is built and then
 each is driven by a buffer of its own, beside the pin, on the parent net of
@@ -271,6 +271,48 @@ in their constraints. Sign-off reads the functional constraints as written.
 In the release run (run record ``release_1_0``) the top's worst hold was then
 +5.8 ps, between two flip-flops of a request buffer, and no SRAM path was
 among the worst.
+
+Balance of the slice's tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat skew across the levels is the spread of the slices' own clock arrivals
+plus what the top's trunk adds, and in the release 1.0 run the slice's
+outliers set both ends of it. The tree builder balances each clock gate's
+branch on its own: one leaf of lane 0's gated branch drove two flip-flops
+(``s1_pair[5]`` and ``s1_pair[6]``) straight from a level-4 buffer, at
+269.7 ps, 15 ps before the next register. An SRAM's buffer hangs on the
+parent net of the leaf nearest to it, and the node SRAM
+``g_bank[1].u_bank/u_high`` sat at the far end of such a net, 73 um from its
+driver, at 343.7 ps, 8.7 ps after the next (placement estimates at SS after
+the tree).
+
+After the tree and the leaf upsizing, the slice's hook therefore runs
+``pme_clock_balance`` (``flow/clock.tcl``, enabled by ``PME_CLOCK_BALANCE``
+in the slice's configuration only), on the arrivals estimated at SS:
+
+* a leaf net whose latest flip-flop is clocked more than 10 ps before the
+  first percentile of all flip-flops gets a buffer of its driver's size
+  between the driver and those flip-flops. Only flip-flops move, because a
+  leaf net may also drive clock buffers of later leaves: a first version
+  that moved every sink made lane 0's gated branch the latest, at 342.4 ps
+  against 334.9 ps for all flip-flops before;
+* an SRAM clocked after the 99th percentile has its buffer fed one level up
+  the tree, by a buffer of the parent driver's size beside the parent net's
+  driver. The SRAM then keeps the flip-flops' depth, and the grandparent net,
+  which also drives the parent's other leaves, takes one short branch and no
+  long wire. A first version that hung the SRAM's buffer on the grandparent
+  net directly moved the two SRAMs 46 ps earlier, to 288.4 and 300.3 ps,
+  close to the first percentile; with the feed buffer they came to 299.2 and
+  318.4 ps;
+* a change that overshoots the other percentile, or gains nothing, is taken
+  back, and each change is logged (``FLW-0956`` to ``FLW-0958``).
+
+The versions were tried at the tree step in a scratch work area, on the
+placed slice of the release 1.0 run. In the clean run of
+``runs/release_1_1.rst`` (commit ``d8d1df1``) the step delayed the one leaf (269.8 to 299.8 ps)
+and fed the two node SRAMs ``u_high`` (335.2 to 299.2 ps and 346.3 to
+318.4 ps), and the estimated spread of flip-flops and SRAMs fell from
+76.6 ps (269.7 to 346.3 ps) to 50.2 ps (284.7 to 334.9 ps).
 
 The specification's limits on the tree (595 ps insertion, 100 ps skew across
 the levels) are measured flat by ``scripts/flat_timing.py`` after routing.
@@ -320,6 +362,26 @@ over everything, landing on the slices' M6 straps, and an M8 and M9 mesh
 are given a cut pitch of 0.078 and 0.114 um, because the default arrays break
 the V6 and V8 spacing rules. The supply bumps of each rail are 40 um apart,
 and their feed points are the M9 straps under each 16 um pad.
+
+A row that ends at a macro's halo is fed along its M1 and M2 rails from the
+first M5 strap inward, and the grid's 2.7 um pitch falls where it may against
+the macros. In the release 1.0 run the slice's largest drop, 4.19 mV on VSS
+(0.598%), sat at two SRAM clock buffers (``clock_sram_buffer_12`` and ``13``)
+at (21.22, 85.86), in the rows that start at 20.52 um, east of the stage
+register file ``u_stage/u_low``. There the first VSS strap is 2.40 um from
+the row end and the first VDD strap 2.59 um; the worst VDD point (2.75 mV)
+was at the same kind of row end, at a tree buffer. The slice's grid therefore
+gets an M5 strap of each rail at every row end beside a macro whose nearest
+strap of either rail is more than 1.0 um away, 0.1 um inside the row, in the
+grid's width, order and spacing (0.12 um, VSS first, 0.072 um apart). Its
+vias down to the rails and up to the M6 straps are the nearest grid strap's
+own via stacks and fill shapes, moved across, so that they are the ones the
+deck already passes. pdngen lays one stripe pattern a layer, so the
+procedure ``pme_pdn_row_end_straps`` in ``flow/pme_slice/pdn.tcl`` draws them
+once pdngen has built the grid, called by the flow's ``POST_PDN_TCL`` hook
+(``flow/hooks/slice_post_pdn.tcl``). It placed straps at 17 groups of row
+ends; every other row end beside a macro has a strap of each rail within
+1.0 um, or no grid strap over its whole row to copy from.
 
 The first routed top dropped 2.6% on VDD and 3.56% on VSS against 2.4%. The
 drop analysis put the largest currents (8 to 11 mA) at the M6-to-M7 vias of

@@ -40,6 +40,8 @@ pme_top    eco4 sign-off  +16.5     0          +0.9      ..       0     ..      
 pme_slice  release        +24.2     0          +4.4      0        0     7,350        release_1_0.rst
 pme_top    global route   met       0          +15.0     0        ..    ..           release_1_0.rst
 pme_top    release        +30.1     0          +5.8      0        0     5,183        release_1_0.rst
+pme_slice  release 1.1    +19.0     0          +6.2      0        0     7,345        release_1_1.rst
+pme_top    release 1.1    +16.3     0          +7.8      0        0     5,193        release_1_1.rst
 ========== ============== ========= ========== ========= ======== ===== ============ ==================================
 
 Slice areas are cells and macros (synthesis counts every flip-flop at the
@@ -76,3 +78,8 @@ is its sign-off after its ECO, the top's global-route row is the flow's own
 repair with the global routes, and its last row is the sign-off of the top,
 whose ECO stage changed no cell. Their area column is the cell area of
 sign-off's report.
+
+The release 1.1 rows are of the clean run with the slice's tree balance and
+row-end straps (``release_1_1.rst``), laid out as the release rows: sign-off
+after each level's ECO stage, overflow from global routing, DRC the detailed
+router's count at the end.

@@ -6,18 +6,18 @@ pme_slice,bench_offroot_bytes_per_cycle,11.113
 pme_slice,bench_offroot_bytes_per_cycle_window_end_ns,52832
 pme_slice,bench_offroot_bytes_per_cycle_window_start_ns,50491
 pme_slice,bench_step_loop_cycles,4
-pme_slice,cell_area_um2,7349.85
+pme_slice,cell_area_um2,7344.6
 pme_slice,core_area_um2,21204.7
 pme_slice,die_area_um2,21651.9
 pme_slice,excepted_endpoints,0
 pme_slice,exceptions,4
-pme_slice,hold_slack_ns,0.004371
+pme_slice,hold_slack_ns,0.006246
 pme_slice,period_ns,1
-pme_slice,power_mw,86.2892
-pme_slice,setup_slack_ns,0.024222
+pme_slice,power_mw,86.2783
+pme_slice,setup_slack_ns,0.019007
 pme_slice,synth_cells,49278
 pme_slice,timed_endpoints,32938
-pme_slice,wire_length_um,324529
+pme_slice,wire_length_um,324466
 pme_top,bench_bytes_per_cycle,16
 pme_top,bench_bytes_per_cycle_window_end_ns,43153
 pme_top,bench_bytes_per_cycle_window_start_ns,39490
@@ -25,16 +25,16 @@ pme_top,bench_offroot_bytes_per_cycle,11.113
 pme_top,bench_offroot_bytes_per_cycle_window_end_ns,52832
 pme_top,bench_offroot_bytes_per_cycle_window_start_ns,50491
 pme_top,bench_step_loop_cycles,4
-pme_top,cell_area_um2,5182.59
+pme_top,cell_area_um2,5192.58
 pme_top,core_area_um2,116340
 pme_top,die_area_um2,117849
 pme_top,excepted_endpoints,348
 pme_top,exceptions,17
-pme_top,hold_slack_ns,0.005824
+pme_top,hold_slack_ns,0.007823
 pme_top,max_delays_ns,1
 pme_top,period_ns,1
-pme_top,power_mw,395.109
-pme_top,setup_slack_ns,0.030136
+pme_top,power_mw,395.099
+pme_top,setup_slack_ns,0.016316
 pme_top,synth_cells,30180
 pme_top,timed_endpoints,28357
-pme_top,wire_length_um,366032
+pme_top,wire_length_um,365555
