@@ -8,12 +8,17 @@ processor, delivered as a hard macro in ASAP7. It runs the matcher on
 placed four times) and the top level's logic and SRAMs, 52 SRAM macros in
 all. What the ports and registers do is given in the Interface document.
 
-The figures below are of the release run (run record ``release_1_0``), in
-which both levels were built from an empty build directory and sign-off gave
-SIGNOFF PASS at both levels. The top of that run was built by the flow that
-draws the second supply straps and the clock pair buffers in its grid and
-clock tree stages, followed by one ECO stage, which changed no cell in that
-run. The slice is its ECO result from the same run.
+The figures below are of the release 1.1 run (run record ``release_1_1``),
+in which both levels were built from an empty build directory and sign-off
+gave SIGNOFF PASS at both levels. The top of that run was built by the flow
+that draws the second supply straps and the clock pair buffers in its grid
+and clock tree stages, followed by one ECO stage, which changed no cell in
+that run. The slice is its ECO result from the same run, with its tree
+balanced after it is built and M5 straps at its rows' ends beside the
+macros. The outline, the pins, the macro and slice placements and the
+slice's LEF view are the same in that run as in the release 1.0 run (run
+record ``release_1_0``): the two runs' DEF pin sections and placements and
+the two LEF views were compared and are equal.
 
 Figures marked as estimates rest on the slice's timing views, on the SRAMs'
 timing views, which are typical only, or on the assumed SRAM power (3 mW for
@@ -23,8 +28,8 @@ Outline
 -------
 
 North is up. The outline was fixed at RTL freeze (run record ``rtl_freeze``),
-and the values below are read from the routed database of the release run
-(run record ``release_1_0``).
+and the values below are read from the routed database of the release 1.1 run
+(run record ``release_1_1``).
 
 ================ ==============================================================
 Item             Value
@@ -44,7 +49,7 @@ pins follow the order of their names and bit indices from the south end (west
 edge) or the west end (south edge). Bit 0 of a bus is therefore its southern
 or western pin. The floorplan fixes each group to a region of its edge, and
 the pin placer chooses the positions inside it. The extents are those of the
-release run (run record ``release_1_0``), and a rebuild keeps each group
+release 1.1 run (run record ``release_1_1``), and a rebuild keeps each group
 inside its region.
 
 ================ ==== ===== ===== ==================== ================== =====
@@ -88,7 +93,7 @@ Macros inside the block
 
 The slices form a column at the east edge with 1.08 um channels between them,
 and the top's strip, about 67 um wide, lies west of them. Positions are the
-lower left corners in the release run (run record ``release_1_0``).
+lower left corners in the release 1.1 run (run record ``release_1_1``).
 
 =================== ================== ====== ===================
 Instance            Master             Orient Origin (um)
@@ -107,15 +112,15 @@ Each slice holds 12 more SRAMs: four ``fakeram_256x64`` (node table), two
 ``fakeregfile_128x64`` (staging buffer), four ``fakeram_32x46`` (class maps)
 and two ``fakeram7_256x32`` (root tables). Because these SRAMs have no layout
 in the kit, the block's GDS holds each of the six masters as an empty cell,
-and sign-off's DRC and LVS took them as their LEF pins in the release run
-(run record ``release_1_0``). Their layout is not part of the hand-off.
+and sign-off's DRC and LVS took them as their LEF pins in the release 1.1 run
+(run record ``release_1_1``). Their layout is not part of the hand-off.
 
 Slice
 ~~~~~
 
 The top and its sign-off read the slice through its LEF abstract and its
-Liberty views, written from the slice's ECO result in the release run (run
-record ``release_1_0``). The chip does not connect to the slice, which is
+Liberty views, written from the slice's ECO result in the release 1.1 run
+(run record ``release_1_1``). The chip does not connect to the slice, which is
 listed here because its abstract shapes the top's routing.
 
 ================ ==============================================================
@@ -175,8 +180,8 @@ load at the pin adds delay that is not in the block's figures.
 
 The chip must clock the neighbor's port registers at the block's mean
 arrival, that is, at the arrival at the ``core_clk`` pin plus the port
-registers' mean given under Clock. In the release run (run record
-``release_1_0``) that mean is 495.8 ps at SS and 340.7 ps at FF. Any offset of
+registers' mean given under Clock. In the release 1.1 run (run record
+``release_1_1``) that mean is 491.9 ps at SS and 336.8 ps at FF. Any offset of
 the neighbor's clock from that arrival counts against the budget.
 
 ========= ====== ==============================================================
@@ -196,7 +201,7 @@ output    hold   The minimum wire delay from the pin covers its hold time and
 ========= ====== ==============================================================
 
 The same holds for the APB master against the mean arrival of ``apb_clk``
-(75.9 ps at SS and 47.6 ps at FF in the release run), with 4.0 ns in place
+(77.0 ps at SS and 48.4 ps at FF in the release 1.1 run), with 4.0 ns in place
 of the core budgets.
 
 Clock
@@ -211,7 +216,7 @@ has a separate tree. The two clocks have no phase relation, and the chip need
 not balance one against the other.
 
 The insertion delays come from the flat timing of both levels of the release
-run (run record ``release_1_0``) with their extracted parasitics
+1.1 run (run record ``release_1_1``) with their extracted parasitics
 (``scripts/flat_timing.py``). They carry the 5% early and late derates. The
 latest register is read at its late arrival, the earliest at its early
 arrival, and the skew compares arrivals of one side. The port registers' mean
@@ -222,43 +227,44 @@ the power corner.
 =================================== ========== ========= ========== ===========
 ``core_clk``, after the pin         SS         TT        FF         Source
 =================================== ========== ========= ========== ===========
-latest register (estimate)          585.5 ps   not timed 395.8 ps   flat timing
-earliest register                   427.1 ps   not timed 279.7 ps   flat timing
-skew                                86.6 ps    not timed 71.4 ps    flat timing
-mean at port registers (estimate)   495.8 ps   396.6 ps  340.7 ps   sign-off
-port registers about the mean       13.4 ps    13.7 ps   14.4 ps    sign-off
+latest register                     571.6 ps   not timed 391.7 ps   flat timing
+earliest register                   424.7 ps   not timed 280.2 ps   flat timing
+skew                                79.5 ps    not timed 69.2 ps    flat timing
+mean at port registers (estimate)   491.9 ps   392.6 ps  336.8 ps   sign-off
+port registers about the mean       21.9 ps    20.4 ps   19.7 ps    sign-off
 =================================== ========== ========= ========== ===========
 
 =================================== ========== ========= ========== ===========
 ``apb_clk``, after the pin          SS         TT        FF         Source
 =================================== ========== ========= ========== ===========
-latest register                     85.0 ps    not timed 54.1 ps    flat timing
-earliest register                   67.8 ps    not timed 41.6 ps    flat timing
-skew                                5.5 ps     not timed 5.7 ps     flat timing
-mean at port registers              75.9 ps    58.0 ps   47.6 ps    sign-off
-port registers about the mean       2.5 ps     2.4 ps    2.5 ps     sign-off
+latest register                     86.2 ps    not timed 55.1 ps    flat timing
+earliest register                   68.9 ps    not timed 42.7 ps    flat timing
+skew                                5.2 ps     not timed 5.2 ps     flat timing
+mean at port registers              77.0 ps    58.9 ps   48.4 ps    sign-off
+port registers about the mean       2.5 ps     2.5 ps    2.5 ps     sign-off
 =================================== ========== ========= ========== ===========
 
-The latest ``core_clk`` register is an SRAM clock pin at both corners (a node
-bank of slice 1 at SS, a flow-context bank at FF), and that figure is
-therefore an estimate. Flat timing runs no TT corner, and at TT only the
+The latest ``core_clk`` register is a flip-flop at both corners (a lane
+register of slice 1 at SS, a flip-flop of the top's register block
+``u_registers`` at FF). In
+the release 1.0 run it was an SRAM clock pin at both corners, 585.5 ps at SS. Flat timing runs no TT corner, and at TT only the
 sign-off figures exist. The limits are 595 ps of insertion and 100 ps of skew
 at SS, and the port registers must lie within 50 ps of the mean.
 
 For the chip's tree the block is one sink at the ``core_clk`` pin, with its
-registers 427 to 586 ps behind it at SS and 280 to 396 ps at FF. At these
-arrivals the block's paths close in the release run (run record
-``release_1_0``) as given below. The worst setup path at SS starts at the
-``rpt_tready`` port in both analyses. The flat hold figure is an estimate,
-because its path ends at the address of a root-table SRAM in slice 1. The
+registers 425 to 572 ps behind it at SS and 280 to 392 ps at FF. At these
+arrivals the block's paths close in the release 1.1 run (run record
+``release_1_1``) as given below. The worst setup path at SS starts at the
+``rpt_tready`` port in both analyses. The flat hold path runs from the
+``in_tdata[110]`` port into the ingress buffer, between no SRAMs. The
 worst hold path in the top's sign-off runs between two flip-flops of a
 flow-context request buffer.
 
 =============================== ================== ==================
 Analysis                        Setup slack, SS    Hold slack, FF
 =============================== ================== ==================
-flat timing across both levels  +12.8 ps           +5.5 ps (estimate)
-sign-off of the top             +30.1 ps           +5.8 ps
+flat timing across both levels  +10.5 ps           +4.3 ps
+sign-off of the top             +16.3 ps           +7.8 ps
 =============================== ================== ==================
 
 The arrivals assume a ``BUFx4_ASAP7_75t_L`` at the pin, as in Port budgets.
@@ -348,16 +354,16 @@ resets inactive (high), and drive both clocks at 5.0 ns (200 MHz).
 each way, as in Port budgets. A full load of the longest chain takes 977
 cycles, or 4.9 us at 200 MHz.
 
-A shift through all 40 chains of the netlists of the release run (run record
-``release_1_0``) passes in simulation (``scripts/scan_shift_check.py``,
+A shift through all 40 chains of the netlists of the release 1.1 run (run
+record ``release_1_1``) passes in simulation (``scripts/scan_shift_check.py``,
 2,139 shift cycles). Capture is not constrained as a mode, and no test
 patterns have been generated.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS. In the release run (run record
-``release_1_0``) its supply pins are 28 M9 straps of each rail, 1.6 um wide,
+The block has one supply pair, VDD and VSS. In the release 1.1 run (run
+record ``release_1_1``) its supply pins are 28 M9 straps of each rail, 1.6 um wide,
 which run north to south from y 1.071 to 419.589 um. The straps of each rail
 are 10 um apart, the VSS straps starting at x 2.28 um and the VDD straps at
 x 4.88 um (west edges). The grid below them is described in the Physical
@@ -388,8 +394,8 @@ points) and 70 VSS bumps (420 feed points). A chip bump map with other sites
 needs the drop analysis to be run again.
 
 On the testbench's workload (``test=workload``, functional mode, TT) the block
-draws 395.1 mW in the sign-off of the release run (run record
-``release_1_0``), an estimate. Of that, the four slices take 345.2 mW, 86.29
+draws 395.1 mW in the sign-off of the release 1.1 run (run record
+``release_1_1``), an estimate. Of that, the four slices take 345.1 mW, 86.28
 mW each. At 0.70 V this is about 0.56 A on each rail, or on average 7.3 mA at
 each VDD bump and 8.1 mA at each VSS bump. Glitch power is not included,
 because the activity comes from a run without cell delays.
@@ -404,21 +410,21 @@ because they rest on the assumed SRAM power.
 ====== ================== ================== ======== =====
 Rail   Slice (limit 0.6%) Top (limit 2.4%)   Sum      Limit
 ====== ================== ================== ======== =====
-VDD    0.393% (2.75 mV)   1.288% (9.02 mV)   1.681%   3%
-VSS    0.598% (4.19 mV)   2.172% (15.2 mV)   2.770%   3%
+VDD    0.371% (2.59 mV)   1.045% (7.31 mV)   1.415%   3%
+VSS    0.346% (2.42 mV)   2.172% (15.2 mV)   2.517%   3%
 ====== ================== ================== ======== =====
 
-The figures of both levels are from the sign-off of the release run (run
-record ``release_1_0``), and the sum is from ``make check-ir-sum`` on the two.
-VSS is the tighter rail, with 0.23 points of the 3% left and 0.002 points of
-the slice's 0.6%. The drop of the chip above the M9 straps is not included.
+The figures of both levels are from the sign-off of the release 1.1 run (run
+record ``release_1_1``), and the sum is from ``make check-ir-sum`` on the two.
+VSS is the tighter rail, with 0.48 points of the 3% left; the top's VSS drop
+leaves 0.23 points of its 2.4%, and the slice's 0.25 points of its 0.6%. The drop of the chip above the M9 straps is not included.
 
 Metal over the block
 --------------------
 
 The block uses all metal layers from M1 to M9 over its whole area. Signal
-wires run on M2 to M7, and sign-off found no net above M7 in the release run
-(run record ``release_1_0``). M8 and M9 carry only the supply mesh, which
+wires run on M2 to M7, and sign-off found no net above M7 in the release 1.1 run
+(run record ``release_1_1``). M8 and M9 carry only the supply mesh, which
 spans the block, and the M9 straps are the supply pins. The chip must
 therefore route nothing over the block on any layer up to M9. It connects to
 the block only at the edge pins and at the feed points on the M9 straps.
@@ -440,8 +446,8 @@ and configuration files, and fails if the name is still found anywhere in the
 copy, compressed Liberty included. The flow reads only this copy at each
 stage. ``scripts/check_withdrawn_macro.py`` reads the module and instance
 names of netlists and the cell names of GDS files, and fails if one names the
-macro or if it is given nothing to read. On the release run (run record
-``release_1_0``) it passed on all 14 netlists and GDS files of both levels
+macro or if it is given nothing to read. On the release 1.1 run (run record
+``release_1_1``) it passed on all 14 netlists and GDS files of both levels
 (``make check-withdrawn``). The block needs no view of the macro, and the chip
 can be built on a kit copy without it.
 
@@ -576,9 +582,9 @@ and on a missing SPEF, each in a copy of the slice's views under
 Views of the release run
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make views`` was run on the build of the release run (run record
-``release_1_0``), that is, on the slice's ECO result and the top's variant
-``eco``, and took 4 min 40 s with two threads. Every view of both levels was
+``make views`` was run on the build of the release 1.1 run (run record
+``release_1_1``), that is, on the slice's ECO result and the top's variant
+``eco``, and took 4 min 36 s with two threads. Every view of both levels was
 read back. The slacks below are those of the read-back in OpenSTA, with the
 flow's extraction and without the via resistances that sign-off's extraction
 adds, so they only show that the constraints time the netlist. Sign-off's
@@ -587,6 +593,6 @@ figures are the ones that count.
 ========= ======================== ====================== ====================
 Level     Instances (netlist, all) Worst setup, SS (func) Worst hold, FF (func)
 ========= ======================== ====================== ====================
-pme_slice 54,910, 130,056          24.2 ps                2.8 ps
-pme_top   36,206, 114,665          29.6 ps                3.6 ps
+pme_slice 54,812, 129,917          19.0 ps                4.8 ps
+pme_top   36,343, 115,209          15.7 ps                7.0 ps
 ========= ======================== ====================== ====================

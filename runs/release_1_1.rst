@@ -121,6 +121,7 @@ cells changed by the top's ECO            0             0
 top's worst slew at SS                    0.3177 ns     0.3104 ns
 SLVT share, slice and top                 10.2%, 2.3%   10.2%, 2.2%
 power on the workload, top                395.1 mW      395.1 mW
+top port registers about mean, SS         13.4 ps       21.9 ps
 ========================================= ============= ===============
 
 The slice's drop peaks are now at the class-map SRAMs' own nodes (2.42 mV on
@@ -194,9 +195,41 @@ Recorded figures
 ``--record``. The slice ran first and the top after it, so the top read the
 slice's finished report.
 
+Release 1.1
+-----------
+
+The release was signed off from commit ``7793926``, which holds this run's
+``runs/signoff.csv``. Its checkout differs from the build's commit
+``d8d1df1`` in flow inputs only by the message numbers of ``a5feff3`` (in
+``flow/clock.tcl``, ``flow/pme_slice/pdn.tcl`` and
+``scripts/write_abstract.tcl``); the rest is records and documents. On that
+checkout and this build, with the lock reachable from the clone so that the
+lock check ran:
+
+========================== ====================================================
+Step                       Result
+========================== ====================================================
+slice sign-off, release    SIGNOFF PASS, 29 checks with lock and goals, the
+                           record check against ``runs/signoff.csv`` passed
+                           (21 items, 10 min on 14 cores)
+top sign-off, release      SIGNOFF PASS, 30 checks with lock and goals, the
+                           record check passed (22 items, 21 min on 14 cores)
+``make views``             every view of both levels written and read back,
+                           status 0 (4 min 36 s)
+========================== ====================================================
+
+The sign-off steps are ``signoff run signoff/LEVEL.toml --release``, the
+slice first and the top after it. The read-back of the views gave worst
+setup at SS of 19.0 ps (slice) and 15.7 ps (top) and worst hold at FF of
+4.8 and 7.0 ps, in OpenSTA with the flow's extraction; sign-off's figures
+are those above.
+
 Not done
 --------
 
 - The two input-port paths above, which set the top's setup and the flat
   hold, were not read.
+- The spread of the top's port registers about their mean rose from 13.4 to
+  21.9 ps at SS (``u_report_buffer.skid_word[1]`` at 513.8 ps against a mean
+  of 491.9 ps; the limit is 50 ps). Its cause was not read.
 - The DRC deck ran on the windows that sign-off drew, not on the whole die.

@@ -29,7 +29,7 @@ Every figure below is from the clean run recorded in `runs/release_1_1.rst`
 | Step loop | at most 4 cycles | 4 | bench `test=steploop` |
 | core_clk 1.0 GHz, slice | setup and hold at least 0, every mode and corner | setup +19.0 ps (SS), hold +6.2 ps (FF) | release 1.1 run |
 | core_clk 1.0 GHz, top | setup and hold at least 0, every mode and corner | setup +16.3 ps (SS), hold +7.8 ps (FF) through the slice's views; flat across both levels setup +10.5 ps, hold +4.3 ps | release 1.1 run |
-| Whole sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS, slice 28 checks, top 29 checks, with `--record` | release 1.1 run |
+| Whole sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS under the release bars, slice 29 checks, top 30 checks | release 1.1 run, commit `7793926` |
 | Clock insertion and skew, flat | 595 ps, 100 ps | 571.6 ps and 79.5 ps at SS, 391.7 ps and 69.2 ps at FF (`scripts/flat_timing.py`) | release 1.1 run |
 | Static IR drop | 3% a rail over both levels (0.6% slice, 2.4% top) | slice 0.371% VDD, 0.346% VSS; top 1.045% VDD, 2.172% VSS; sums 1.415% and 2.517% | release 1.1 run |
 | Slew and load | sign-off limits | no pin over, worst 0.3104 ns against 0.32 ns at the top | release 1.1 run |
@@ -49,23 +49,32 @@ check passes. The top's power grid (with its second M8 and M7 straps) and its
 clock structure (with the pair buffers between the slices' clock pins) are
 built in their own flow stages, and the routed top had no slew, load, drop or
 timing miss before its ECO stage, which changed no cell. The slice's grid has
-M5 straps at the row ends beside its macros, which took its VSS drop from
-0.598% to 0.346%, and its tree is balanced after it is built, which took the
-flat skew from 86.6 ps to 79.5 ps (20.5 ps of margin under 100 ps).
+M5 straps at the row ends beside its macros, and its VSS drop fell from
+0.598% to 0.346%. Its tree is balanced after it is built, and the flat skew
+is 79.5 ps (86.6 ps in release 1.0), 20.5 ps under the 100 ps limit, with the
+slice's former outliers no longer at either end.
 `signoff/pending` is empty.
 
 Open, each within the specification's limits:
 
 - The top's setup (+16.3 ps) and the flat hold (+4.3 ps) are set by input
   port paths (`rpt_tready`, `in_tdata[110]`) that were not read further.
+- The top's port registers lie up to 21.9 ps from their mean at SS (13.4 ps
+  in release 1.0, limit 50 ps); the cause was not read.
 - The DRC deck of `signoff run` ran on the windows that it drew, not on the
   whole die.
 
 ## Releases
 
+Release 1.1 was signed off from commit `7793926` under the release bars
+(`signoff run --release`, nothing open) at both levels: slice 29 checks, top
+30 checks, with the lock, goals and record checks among them. It ran on the
+build of the clean run in `runs/release_1_1.rst`, whose flow inputs differ
+from that commit only in log message numbers. `make views` on the same
+commit and build wrote every hand-off view and read each back.
+
 Release 1.0 was signed off from commit `6fbed74` on the build of the clean
-run in `runs/release_1_0.rst`. Release 1.1 is described in
-`runs/release_1_1.rst`.
+run in `runs/release_1_0.rst`.
 
 ## Use
 
