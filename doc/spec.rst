@@ -275,6 +275,25 @@ reset, while the top holds any slot credit of the slice, while a segment is
 open, and for one cycle after a beat. Every gate is held open while
 its level is in reset, so every gated flip-flop sees the reset.
 
+Every SRAM macro is clocked through a clock gate of its own wrapper, whose
+enable is the macro's access: the chip enable of a single-port macro, and the
+read enable or the write enable of a register file. A node bank's two halves
+share one gate. A macro's clock therefore has a rising edge in exactly the
+cycles that read or write it, table accesses from APB included, and in no
+other cycle. The SRAM gates are not opened by reset, because a macro holds
+no state that a reset clears. The macros' views charge energy at every clock
+edge whatever the enables are, so a stopped clock is where the SRAM power is
+saved. ``scan_en`` opens every gate, as it does for the register gates.
+
+The enables are taken in the access cycle itself, not a cycle ahead. Each is
+one of the registered valid flags of its stage (``map_valid``,
+``s1_valid``, the context table's registered enable) or the same logic that
+already drives the macro's chip enable (the node banks' arbiter, the staging
+reads and writes, the report FIFO and the match-list walk). The gate's
+enable path leaves the same registers as the chip enable and ends at a
+clock gate whose clock arrives one cell earlier than the macro's, so it is
+no longer than the chip enable's path by more than that cell.
+
 SRAM contents survive both resets.
 
 Sizes and margins

@@ -1,5 +1,6 @@
 module pme_context_table (
   input  logic             clk,
+  input  logic             test_enable,
   input  logic             rst_n,
   input  logic             credit_grant,
 
@@ -182,12 +183,13 @@ module pme_context_table (
     end
 
     pme_context_ram u_ram (
-      .clk   (clk),
-      .en    (memory_enable[b]),
-      .we    (memory_write[b]),
-      .addr  (memory_address[b]),
-      .wdata (memory_wdata[b]),
-      .rdata (memory_rdata[b])
+      .clk         (clk),
+      .test_enable (test_enable),
+      .en          (memory_enable[b]),
+      .we          (memory_write[b]),
+      .addr        (memory_address[b]),
+      .wdata       (memory_wdata[b]),
+      .rdata       (memory_rdata[b])
     );
 
     // read data registered beside the macro

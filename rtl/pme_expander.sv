@@ -1,5 +1,6 @@
 module pme_expander (
   input  logic             clk,
+  input  logic             test_enable,
   input  logic             rst_n,
   input  logic             credit_grant,
 
@@ -157,12 +158,13 @@ module pme_expander (
   assign memory_wdata = tbl_wdata;
 
   pme_match_ram u_ram (
-    .clk   (clk),
-    .en    (memory_enable),
-    .we    (memory_write),
-    .addr  (memory_address),
-    .wdata (memory_wdata),
-    .rdata (memory_rdata)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .en          (memory_enable),
+    .we          (memory_write),
+    .addr        (memory_address),
+    .wdata       (memory_wdata),
+    .rdata       (memory_rdata)
   );
 
   always_ff @(posedge clk) begin

@@ -1,6 +1,7 @@
 module pme_lane (
   input  logic                  clk,
   input  logic                  ram_clk,
+  input  logic                  test_enable,
   input  logic                  reset,
   input  logic [1:0]            phase,
 
@@ -241,30 +242,33 @@ module pme_lane (
 
   // S1 class maps and root table
   pme_class_map_ram u_first_map (
-    .clk   (ram_clk),
-    .en    (table_map_enable || map_valid),
-    .we    (table_map_enable && table_write),
-    .addr  (table_map_enable ? table_address[4:0] : map_first_address),
-    .wdata (table_wdata),
-    .rdata (map_rdata[0])
+    .clk         (ram_clk),
+    .test_enable (test_enable),
+    .en          (table_map_enable || map_valid),
+    .we          (table_map_enable && table_write),
+    .addr        (table_map_enable ? table_address[4:0] : map_first_address),
+    .wdata       (table_wdata),
+    .rdata       (map_rdata[0])
   );
 
   pme_class_map_ram u_second_map (
-    .clk   (ram_clk),
-    .en    (table_map_enable || map_valid),
-    .we    (table_map_enable && table_write),
-    .addr  (table_map_enable ? table_address[4:0] : map_second_address),
-    .wdata (table_wdata),
-    .rdata (map_rdata[1])
+    .clk         (ram_clk),
+    .test_enable (test_enable),
+    .en          (table_map_enable || map_valid),
+    .we          (table_map_enable && table_write),
+    .addr        (table_map_enable ? table_address[4:0] : map_second_address),
+    .wdata       (table_wdata),
+    .rdata       (map_rdata[1])
   );
 
   pme_root_ram u_root (
-    .clk   (ram_clk),
-    .en    (table_root_enable || s1_valid),
-    .we    (table_root_enable && table_write),
-    .addr  (table_root_enable ? table_address : s1_pair.classes),
-    .wdata (table_wdata),
-    .rdata (root_rdata)
+    .clk         (ram_clk),
+    .test_enable (test_enable),
+    .en          (table_root_enable || s1_valid),
+    .we          (table_root_enable && table_write),
+    .addr        (table_root_enable ? table_address : s1_pair.classes),
+    .wdata       (table_wdata),
+    .rdata       (root_rdata)
   );
 
   // S1 staging fetch and scheduler status

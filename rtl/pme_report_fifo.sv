@@ -1,5 +1,6 @@
 module pme_report_fifo (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst_n,
 
   input  logic        write_valid,
@@ -24,13 +25,14 @@ module pme_report_fifo (
   assign read_issue = stored && (!read_valid || read_ready);
 
   pme_report_ram u_ram (
-    .clk     (clk),
-    .wr_en   (write_valid),
-    .wr_addr (write_pointer[5:0]),
-    .wr_data (write_word),
-    .rd_en   (read_issue),
-    .rd_addr (read_pointer[5:0]),
-    .rd_data (read_word)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .wr_en       (write_valid),
+    .wr_addr     (write_pointer[5:0]),
+    .wr_data     (write_word),
+    .rd_en       (read_issue),
+    .rd_addr     (read_pointer[5:0]),
+    .rd_data     (read_word)
   );
 
   always_ff @(posedge clk) begin

@@ -1,5 +1,6 @@
 module pme_report_ram (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        wr_en,
   input  logic [5:0]  wr_addr,
   input  logic [63:0] wr_data,
@@ -8,16 +9,26 @@ module pme_report_ram (
   output logic [63:0] rd_data
 );
 
+  logic gated_clk;
+
+  // the macro's clock runs only in cycles that access it
+  pme_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (wr_en || rd_en),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
   fakeregfile_64x64 u_ram (
     .rdata_out (rd_data),
     .raddr_in  (rd_addr),
     .ren_in    (rd_en),
-    .rclk      (clk),
+    .rclk      (gated_clk),
     .wdata_in  (wr_data),
     .wmask_in  ({64{1'b1}}),
     .waddr_in  (wr_addr),
     .wen_in    (wr_en),
-    .wclk      (clk)
+    .wclk      (gated_clk)
   );
 
 endmodule

@@ -190,13 +190,14 @@ module pme_slice #(
   );
 
   pme_stage_ram u_stage (
-    .clk     (core_clk),
-    .wr_en   (stage_write),
-    .wr_addr (stage_write_address),
-    .wr_data (stage_write_data),
-    .rd_en   (stage_read),
-    .rd_addr (stage_read_address),
-    .rd_data (stage_read_data)
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .wr_en       (stage_write),
+    .wr_addr     (stage_write_address),
+    .wr_data     (stage_write_data),
+    .rd_en       (stage_read),
+    .rd_addr     (stage_read_address),
+    .rd_data     (stage_read_data)
   );
 
   // staging reads, one lane per cycle, rotating on contention
@@ -254,12 +255,13 @@ module pme_slice #(
     assign address = table_node_enable[b] ? table_node_address : node_address[bank_owner[b]];
 
     pme_node_bank u_bank (
-      .clk   (core_clk),
-      .en    (bank_enable[b] || table_node_enable[b]),
-      .we    (table_node_enable[b] && table_write),
-      .addr  (address),
-      .wdata (table_node_wdata),
-      .rdata (bank_rdata[b])
+      .clk         (core_clk),
+      .test_enable (scan_en),
+      .en          (bank_enable[b] || table_node_enable[b]),
+      .we          (table_node_enable[b] && table_write),
+      .addr        (address),
+      .wdata       (table_node_wdata),
+      .rdata       (bank_rdata[b])
     );
 
     // record register beside the bank
@@ -285,12 +287,13 @@ module pme_slice #(
     pme_lane u_lane (
       .clk               (lane_clk[l]),
       .ram_clk           (core_clk),
+      .test_enable       (scan_en),
       .reset             (reset),
       .phase             (phase),
       .bind_valid        (bind_valid[l]),
       .bind_slot         (bind_slot),
       .bind_flow         (bind_flow),
-      .bind_continued         (bind_continued),
+      .bind_continued    (bind_continued),
       .bind_carry        (bind_carry),
       .bind_byte         (bind_byte),
       .bind_state        (bind_state),

@@ -1,5 +1,6 @@
 module pme_stage_ram (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         wr_en,
   input  logic [6:0]   wr_addr,
   input  logic [127:0] wr_data,
@@ -8,29 +9,39 @@ module pme_stage_ram (
   output logic [127:0] rd_data
 );
 
+  logic gated_clk;
+
+  // the macro's clock runs only in cycles that access it
+  pme_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (wr_en || rd_en),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
   // low and high halves of each word
   fakeregfile_128x64 u_low (
     .rdata_out (rd_data[63:0]),
     .raddr_in  (rd_addr),
     .ren_in    (rd_en),
-    .rclk      (clk),
+    .rclk      (gated_clk),
     .wdata_in  (wr_data[63:0]),
     .wmask_in  ({64{1'b1}}),
     .waddr_in  (wr_addr),
     .wen_in    (wr_en),
-    .wclk      (clk)
+    .wclk      (gated_clk)
   );
 
   fakeregfile_128x64 u_high (
     .rdata_out (rd_data[127:64]),
     .raddr_in  (rd_addr),
     .ren_in    (rd_en),
-    .rclk      (clk),
+    .rclk      (gated_clk),
     .wdata_in  (wr_data[127:64]),
     .wmask_in  ({64{1'b1}}),
     .waddr_in  (wr_addr),
     .wen_in    (wr_en),
-    .wclk      (clk)
+    .wclk      (gated_clk)
   );
 
 endmodule

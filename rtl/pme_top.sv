@@ -521,6 +521,7 @@ module pme_top (
   // flow contexts
   pme_context_table u_context_table (
     .clk          (core_clk),
+    .test_enable  (scan_en),
     .rst_n        (core_rst_sync_n),
     .credit_grant (credit_grant),
     .req_valid    (stage_ctx_req_valid),
@@ -547,6 +548,7 @@ module pme_top (
   // hits to reports
   pme_expander u_expander (
     .clk            (core_clk),
+    .test_enable    (scan_en),
     .rst_n          (core_rst_sync_n),
     .credit_grant   (credit_grant),
     .hit_valid      (stage_hit_valid),
@@ -569,6 +571,7 @@ module pme_top (
 
   pme_report_fifo u_report_fifo (
     .clk          (core_clk),
+    .test_enable  (scan_en),
     .rst_n        (core_rst_sync_n),
     .write_valid  (report_valid),
     .write_word   (report_word),
