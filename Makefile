@@ -4,8 +4,12 @@ NUM_CORES ?= 8
 PYTHON ?= python3
 export FLOW_HOME
 
-# the platform overwrites DONT_USE_CELLS, so it is given here; DFFHQx4 has no scan twin
-DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# the platform overwrites DONT_USE_CELLS, so it is given here; DFFHQx4 has no scan twin.
+# the platform bars every fractional-drive (xp) cell to ease congestion; the hold buffers
+# HB1xp67 to HB4xp67 are admitted, since they have two pins in four to seven sites and give
+# hold repair about twice a BUFx2's delay for their area
+DONT_USE_CELLS := *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
+	N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) PME_ROOT=$(ROOT) 'DONT_USE_CELLS=$(DONT_USE_CELLS)'
