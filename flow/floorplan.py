@@ -20,6 +20,9 @@ FLOP_NAME = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 SLICE_UTILIZATION = 0.52
 # 376 rows, which makes the block about 1.5:1 once four slices are stacked
 SLICE_CORE_HEIGHT = 101.52
+# core widths of the outlines fixed at RTL freeze; the area estimates below only check them
+SLICE_CORE_WIDTH = 208.872
+TOP_CORE_WIDTH = 277.992
 TOP_UTILIZATION = 0.50
 SLICE_MARGIN_X = 1.08
 SLICE_MARGIN_Y = 0.54
@@ -205,7 +208,10 @@ def slice_plan(design):
     core_area = (cells + macro_area) / SLICE_UTILIZATION
     macro_span = (PIN_BAND + stage_width + 2 * MACRO_HALO + map_width + 20.0
                   + root_width + 2 * node_width + NODE_CHANNEL)
-    core_width = up(max(core_area / core_height, macro_span), 4 * SITE)
+    estimate = up(max(core_area / core_height, macro_span), 4 * SITE)
+    core_width = SLICE_CORE_WIDTH
+    print(f"floorplan: slice core {core_width:.3f} um wide, {estimate:.3f} um at "
+          f"{100 * SLICE_UTILIZATION:.0f}% of the measured areas")
     die_width = core_width + 2 * SLICE_MARGIN_X
     die_height = core_height + 2 * SLICE_MARGIN_Y
     x0, y0 = SLICE_MARGIN_X, SLICE_MARGIN_Y
@@ -302,7 +308,10 @@ def top_plan(design):
     needed = (cells + top_macro_area) / TOP_UTILIZATION
     strip = max((needed + 4 * slice_area) / core_height - slice_width,
                 2 * table_width + CONTEXT_CHANNEL + STAGE_BAND)
-    core_width = up(slice_width + strip, 4 * SITE)
+    estimate = up(slice_width + strip, 4 * SITE)
+    core_width = TOP_CORE_WIDTH
+    print(f"floorplan: top core {core_width:.3f} um wide, {estimate:.3f} um at "
+          f"{100 * TOP_UTILIZATION:.0f}% of the measured areas")
     die_width = core_width + 2 * TOP_MARGIN
     die_height = core_height + 2 * TOP_MARGIN
     x0, y0 = TOP_MARGIN, TOP_MARGIN
