@@ -31,6 +31,18 @@ of them names the withdrawn macro, or if it is given nothing to read. The
 Makefile shows it failing on ``tests/cases/withdrawn_macro/bad.v`` and on a
 small GDS written at run time.
 
+The don't-use list is given on the flow's command line by the Makefile,
+because the platform overwrites it. It bars the scan flip-flops and clock
+gates from synthesis and repair (scan and the clock-gate wrappers place them
+by name), ``DFFHQx4``, which has no scan twin, and the platform's
+fractional-drive cells (names with ``xp`` or ``x1p``), which the platform
+bars to ease congestion. The kit's four hold buffers ``HB1xp67`` to
+``HB4xp67`` are admitted. They have two pins in four to seven sites, so they
+do not crowd the pins as the other fractional-drive cells do, and at FF
+``HB4xp67`` gives 28.6 ps for 0.102 um2 against 11.0 ps for 0.073 um2 of
+``BUFx2``. Hold repair picks its buffer by delay per area, so it now uses
+them and needs about half as many cells for a given miss.
+
 Stages
 ------
 

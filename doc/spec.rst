@@ -272,8 +272,8 @@ reset (inverted), so they fall in the cycle the reset takes effect.
 Clock gates (``pme_clock_gate``) switch off each lane, each slice's admission
 path and the top's table-access path when idle. The admission gate is open in
 reset, while the top holds any slot credit of the slice, while a segment is
-open, and for one cycle after a beat. Every gate is held open while
-its level is in reset, so every gated flip-flop sees the reset.
+open, and for one cycle after a beat. Every register clock gate is held open
+while its level is in reset, so every gated flip-flop sees the reset.
 
 Every SRAM macro is clocked through a clock gate of its own wrapper, whose
 enable is the macro's access: the chip enable of a single-port macro, and the
