@@ -210,6 +210,58 @@ check-reset-x-selftest:
 	! scripts/reset_x_check.sh build/reset_x/bad_rtl build/reset_x/bad
 	! scripts/reset_x_check.sh build/reset_x/no_such_folder build/reset_x/missing
 
+# every SRAM clock against its macro's access in the smoke run, with the bench and the bound
+# checker; copies of the RTL with the report FIFO's gate held open and a root table's gate held
+# shut must fail with the checker's message, as must a missing RTL folder. The checker stays out
+# of the sign-off bench, which must not bind into the design
+SRAM_CLOCK_WORK ?= build/sram_clock
+SRAM_CLOCK_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/pme_top.json'))['files']))")
+SRAM_CLOCK_BENCH = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/pme_top.json'))['bench']['files']))") \
+	verif/pme_sram_clock_check.sv
+SRAM_CLOCK_RUN = +test=smoke +period_ns=1.0
+
+# the C++ is compiled without optimization, which builds in about a minute and runs the smoke
+# test in a few seconds
+SRAM_CLOCK_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	-Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+	--x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+	-MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0' -j 4 --top-module pme_tb -o bench
+
+# $(call sram_clock_build,RTL_FOLDER,WORK_FOLDER)
+sram_clock_build = test -d $(1) && mkdir -p $(2) && \
+	$(SRAM_CLOCK_VERILATOR) --Mdir $(2)/obj $(wildcard sim/*.v) $(patsubst rtl/%,$(1)/%,$(SRAM_CLOCK_RTL)) \
+	  $(SRAM_CLOCK_BENCH) > $(2)/build.log 2>&1
+
+.PHONY: check-sram-clock check-sram-clock-selftest
+
+check-sram-clock:
+	rm -rf $(SRAM_CLOCK_WORK)/good
+	$(call sram_clock_build,rtl,$(SRAM_CLOCK_WORK)/good)
+	$(SRAM_CLOCK_WORK)/good/obj/bench $(SRAM_CLOCK_RUN) > $(SRAM_CLOCK_WORK)/good/run.log 2>&1
+	grep -v '^- ' $(SRAM_CLOCK_WORK)/good/run.log | tail -n 1 | grep -qx 'BENCH PASS'
+	! grep -q 'SRAM clock' $(SRAM_CLOCK_WORK)/good/run.log
+	$(SRAM_CLOCK_WORK)/good/obj/bench $(SRAM_CLOCK_RUN) +sram_counts=1000000000 > $(SRAM_CLOCK_WORK)/good/counts.log 2>&1
+	awk '/^SRAM_COUNTS/ { macros++; if ($$4 == 0) idle++; if ($$4 != $$5) unequal++ } \
+	  END { printf "%d SRAM clock pins, %d never accessed, %d with clock edges unequal to accesses\n", macros, idle, unequal; \
+	  exit !(macros == 61 && idle == 0 && unequal == 0) }' $(SRAM_CLOCK_WORK)/good/counts.log
+
+check-sram-clock-selftest:
+	rm -rf $(SRAM_CLOCK_WORK)/open $(SRAM_CLOCK_WORK)/shut $(SRAM_CLOCK_WORK)/missing
+	mkdir -p $(SRAM_CLOCK_WORK)/open/rtl $(SRAM_CLOCK_WORK)/shut/rtl
+	cp rtl/*.sv $(SRAM_CLOCK_WORK)/open/rtl/
+	cp rtl/*.sv $(SRAM_CLOCK_WORK)/shut/rtl/
+	sed -i "s/^\( *\.enable *\)(.*)/\1(1'b1)/" $(SRAM_CLOCK_WORK)/open/rtl/pme_report_ram.sv
+	grep -q "\.enable *(1'b1)" $(SRAM_CLOCK_WORK)/open/rtl/pme_report_ram.sv
+	sed -i "s/^\( *\.enable *\)(.*)/\1(1'b0)/" $(SRAM_CLOCK_WORK)/shut/rtl/pme_root_ram.sv
+	grep -q "\.enable *(1'b0)" $(SRAM_CLOCK_WORK)/shut/rtl/pme_root_ram.sv
+	$(call sram_clock_build,$(SRAM_CLOCK_WORK)/open/rtl,$(SRAM_CLOCK_WORK)/open)
+	! $(SRAM_CLOCK_WORK)/open/obj/bench $(SRAM_CLOCK_RUN) > $(SRAM_CLOCK_WORK)/open/run.log 2>&1
+	grep 'SRAM clock ran without an access' $(SRAM_CLOCK_WORK)/open/run.log
+	$(call sram_clock_build,$(SRAM_CLOCK_WORK)/shut/rtl,$(SRAM_CLOCK_WORK)/shut)
+	! $(SRAM_CLOCK_WORK)/shut/obj/bench $(SRAM_CLOCK_RUN) > $(SRAM_CLOCK_WORK)/shut/run.log 2>&1
+	grep 'SRAM clock stopped in an accessed cycle' $(SRAM_CLOCK_WORK)/shut/run.log
+	! ( $(call sram_clock_build,$(SRAM_CLOCK_WORK)/no_such_folder,$(SRAM_CLOCK_WORK)/missing) )
+
 # slvt share of the cells; a netlist that is two thirds slvt must fail
 SLVT_NETLISTS ?= $(SLICE_ECO_RESULTS)/6_final.v $(TOP_ECO_RESULTS)/6_final.v
 
@@ -270,7 +322,8 @@ check-scan-selftest: setup
 
 ci-place: slice-global-place check-floorplan check-floorplan-selftest
 
-ci: setup check-withdrawn-selftest check-reset-x check-reset-x-selftest check-ir-sum-selftest
+ci: setup check-withdrawn-selftest check-reset-x check-reset-x-selftest check-ir-sum-selftest \
+	check-sram-clock check-sram-clock-selftest
 	signoff run signoff/pme_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
 	signoff run signoff/pme_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_slice
 	$(MAKE) ci-place

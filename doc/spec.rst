@@ -275,12 +275,14 @@ reset, while the top holds any slot credit of the slice, while a segment is
 open, and for one cycle after a beat. Every register clock gate is held open
 while its level is in reset, so every gated flip-flop sees the reset.
 
-Every SRAM macro is clocked through a clock gate of its own wrapper, whose
-enable is the macro's access: the chip enable of a single-port macro, and the
-read enable or the write enable of a register file. A node bank's two halves
-share one gate. A macro's clock therefore has a rising edge in exactly the
-cycles that read or write it, table accesses from APB included, and in no
-other cycle. The SRAM gates are not opened by reset, because a macro holds
+Every SRAM macro is clocked through clock gates of its own wrapper, whose
+enable is the macro's access. A single-port macro's clock follows its chip
+enable. A register file's read clock follows its read enable and its write
+clock its write enable, since each clock pin draws energy at every edge. A
+node bank's two halves share their gate, as do the two halves of the staging
+buffer on each port. A macro's clock therefore has a rising edge in exactly
+the cycles that read or write it, table accesses from APB included, and in
+no other cycle. The SRAM gates are not opened by reset, because a macro holds
 no state that a reset clears. The macros' views charge energy at every clock
 edge whatever the enables are, so a stopped clock is where the SRAM power is
 saved. ``scan_en`` opens every gate, as it does for the register gates.

@@ -283,6 +283,29 @@ missing RTL folder. Icarus's ``$isunknown`` reported a known concatenation
 as unknown here, so the check reduces the outputs with XOR and compares the
 result with ``1'bx``.
 
+SRAM clocks
+-----------
+
+``verif/pme_sram_clock_check.sv`` binds a checker into every SRAM macro model
+and reads ``core_clk`` from a small module bound into ``pme_top``. For each
+clock pin of each macro it compares, in every ``core_clk`` cycle after the
+first core reset, the pin's rising edges with the macro's access in that
+cycle (the chip enable, or the read or write enable of a register file's
+read or write clock). An edge without an access, an access without an edge
+and two edges in one cycle each stop the run with ``$error``. With
+``+sram_counts=N`` it prints each pin's cumulative accesses and edges every N
+cycles, for power windows.
+
+The sign-off command's design check takes every ``bind`` as the bench
+reaching inside the design, so the checker is not among the bench's files.
+``make check-sram-clock`` builds the locked bench with the checker in
+Verilator, runs ``+test=smoke`` to ``BENCH PASS`` with no fault, and requires
+all 61 SRAM clock pins to have been clocked in exactly their accessed
+cycles. ``make check-sram-clock-selftest`` holds the report FIFO's gates open
+and a root table's gate shut in copies of the RTL, and sees each fail with
+the checker's message, as does a missing RTL folder. Both run in ``make ci``
+on the RTL only; the gate-level netlists are not checked this way.
+
 Scan shift
 ----------
 

@@ -9,26 +9,34 @@ module pme_report_ram (
   output logic [63:0] rd_data
 );
 
-  logic gated_clk;
+  logic read_clk;
+  logic write_clk;
 
-  // the macro's clock runs only in cycles that access it
-  pme_clock_gate u_gate (
+  // each port's clock runs only in cycles that use it, since both clock pins draw power
+  pme_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (wr_en || rd_en),
+    .enable      (rd_en),
     .test_enable (test_enable),
-    .gated_clk   (gated_clk)
+    .gated_clk   (read_clk)
+  );
+
+  pme_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (wr_en),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
   );
 
   fakeregfile_64x64 u_ram (
     .rdata_out (rd_data),
     .raddr_in  (rd_addr),
     .ren_in    (rd_en),
-    .rclk      (gated_clk),
+    .rclk      (read_clk),
     .wdata_in  (wr_data),
     .wmask_in  ({64{1'b1}}),
     .waddr_in  (wr_addr),
     .wen_in    (wr_en),
-    .wclk      (gated_clk)
+    .wclk      (write_clk)
   );
 
 endmodule
