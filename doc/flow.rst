@@ -241,34 +241,57 @@ earliest and latest clock-tree path. If the top's registers are later than
 the slices, ``BUFx4f`` stages are added ahead of each pair buffer, beside it,
 one at a time while each brings the pair's mean nearer the registers'. Delay
 stages are then added to the branch in the same way while each brings the
-top's registers nearer the slices' mean. ``apb_clk`` gets a tree of its own
-from the flow.
+top's registers nearer the slices' mean, and ahead of each clock gate of
+flip-flops, which the tree builder hangs near the root. The SRAM gates stand
+at the leaf level, so they take no stages of their own, and their SRAMs count
+among the branch's registers. ``apb_clk`` gets a tree of its own from the
+flow.
 
 In the slice the tree builder works from the clock pin with buffers of two
 sizes (``BUFx12f`` and ``BUFx16f``) in clusters of 16 sinks within 15 um
 (``flow/pme_slice/config.mk``), against the tool's own choice of ``BUFx24``
 throughout, whose latest register was at 390 ps at placement. At both levels
-clock wires are estimated on the layer they use (M5 in the slice), and the
-SRAM clock pins are taken off the clock before the tree is built and then
-each is driven by a buffer of its own, beside the pin, on the parent net of
-the nearest leaf of its own clock's register tree (``flow/clock.tcl``).
-Otherwise the tool gives the SRAMs a tree of their own, which clocks them well
-ahead of the flip-flops around them and costs hold buffers at every SRAM
-input. After the tree, leaf buffers whose flip-flops see more than 45 ps of
-slew are upsized, or split in two once at ``BUFx24``. Only flip-flop clock
+clock wires are estimated on the layer they use (M5 in the slice).
+
+Every SRAM is clocked through a clock gate of its own (``pme_clock_gate``),
+which drives the clock pins of its macro, or of both macros of a node bank or
+of the staging buffer. Before the tree is built, the clock pin of each such
+gate is taken off the clock and the SRAM pins stay on its output, so the tool
+builds no tree below it. After the tree, the gate is placed beside its SRAM
+clock pins, midway between them where it clocks two macros, and hung on the
+parent net of the nearest leaf of its own clock's register tree
+(``flow/clock.tcl``). An SRAM clock pin without a gate is handled in the same
+way, with a buffer of its own in place of the gate. Otherwise the tool gives
+the SRAMs a tree of their own, which clocks them well ahead of the flip-flops
+around them and costs hold buffers at every SRAM input.
+
+Each SRAM gate then takes the smallest ``ICG`` of its threshold voltage whose
+edge at every pin that it drives is within 45 ps at SS. ``ICG`` cells are on
+the don't-use list only so that synthesis and repair do not pick them, and the
+hook resizes the gates itself. A class map or a root table, one pin of 25 fF,
+takes ``ICGx6p67DC`` at about 40 ps. The largest gate gives 86 to 88 ps at
+a node bank's two macros, and a staging buffer's four pins (100 fF) are over
+every gate's load limit of 92 fF, so there each SRAM clock pin gets a
+``BUFx12f`` beside it and the gate drives those buffers (``ICGx4`` for a node bank and
+``ICGx5p33DC`` for the staging buffer, with edges of at most 27 ps at the
+pins). Each gate's size and edge is logged (``FLW-0965``, ``FLW-0966``).
+
+After the tree, leaf buffers whose flip-flops see more than 45 ps of slew are
+upsized, or split in two once at ``BUFx24``. Only flip-flop clock
 pins count there: the SRAMs also count as registers, and in one top run the
 split moved an SRAM's only clock pin to a twin buffer that the legalizer put
 far away, 158 ps of wire after it, which left 2,107 hold misses.
 
-An SRAM's own buffer hangs one level above the leaves, so the SRAM is clocked
-up to about 80 ps after the flip-flops that drive its inputs, and its 50 ps
-hold time adds to that. The routed wires made this worse than the estimates
-that repair works from: with the flow's 15 ps hold margin, sign-off read
-0.9 ps at the context table's data pins (run ``eco4``). At the top, repair
-after the tree therefore works to a hold uncertainty of 28 ps at the SRAM clock
-pins (the constraints' 8 ps and 20 ps more), which the flow's later stages keep
-in their constraints. Sign-off reads the functional constraints as written.
-In the release run (run record ``release_1_0``) the top's worst hold was then
+An SRAM's gate hangs one level above the leaves, as the buffer of its own
+that stood there before did, so the SRAM can be clocked up to about 80 ps
+after the flip-flops that drive its inputs, and its 50 ps hold time adds to
+that. The routed wires made this worse than the estimates that repair works
+from: with the flow's 15 ps hold margin, sign-off read 0.9 ps at the context
+table's data pins (run ``eco4``). At the top, repair after the tree therefore
+works to a hold uncertainty of 28 ps at the SRAM clock pins (the constraints'
+8 ps and 20 ps more), which the flow's later stages keep in their
+constraints. Sign-off reads the functional constraints as written. In the
+release run (run record ``release_1_0``) the top's worst hold was then
 +5.8 ps, between two flip-flops of a request buffer, and no SRAM path was
 among the worst.
 
@@ -296,11 +319,12 @@ in the slice's configuration only), on the arrivals estimated at SS:
   leaf net may also drive clock buffers of later leaves: a first version
   that moved every sink made lane 0's gated branch the latest, at 342.4 ps
   against 334.9 ps for all flip-flops before;
-* an SRAM clocked after the 99th percentile has its buffer fed one level up
-  the tree, by a buffer of the parent driver's size beside the parent net's
-  driver. The SRAM then keeps the flip-flops' depth, and the grandparent net,
-  which also drives the parent's other leaves, takes one short branch and no
-  long wire. A first version that hung the SRAM's buffer on the grandparent
+* an SRAM clocked after the 99th percentile has its gate, or its own buffer,
+  fed one level up the tree, by a buffer of the parent driver's size beside
+  the parent net's driver. The SRAMs of one gate move together, judged by the
+  latest of them. The SRAM then keeps the flip-flops' depth, and the
+  grandparent net, which also drives the parent's other leaves, takes one
+  short branch and no long wire. A first version that hung the SRAM's buffer on the grandparent
   net directly moved the two SRAMs 46 ps earlier, to 288.4 and 300.3 ps,
   close to the first percentile; with the feed buffer they came to 299.2 and
   318.4 ps;

@@ -1,24 +1,77 @@
-# Clock tree: SRAM clock pins on the register tree
-#
-# The tree builder gives macros a tree of their own, which clocks the SRAMs well
-# ahead of the flip-flops that capture their data and drive their inputs, and
-# then needs hold buffers at every SRAM input. The SRAM clock pins are therefore
-# taken off the clock before the tree is built, and each is then hung on the leaf
-# net of the nearest clock buffer that drives flip-flops.
+# SRAMs clock on clk, or on rclk and wclk
+proc pme_clock_is_sram_pin {iterm} {
+  return [expr {[[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getName] in {clk rclk wclk}}]
+}
 
-proc pme_clock_detach_macros {} {
-  set ::pme_detached_clock_pins {}
+# the driver of a net, or "" for a port or no driver
+proc pme_clock_driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+# SRAM clock pins below a net, through buffers; "" if anything else is clocked there
+proc pme_clock_sram_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {[pme_clock_is_sram_pin $iterm]} {
+        lappend sinks $iterm
+      } elseif {[string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        return ""
+      }
+    }
+  }
+  return $sinks
+}
+
+# clock gates that clock only SRAMs
+proc pme_clock_sram_gates {} {
+  set gates {}
   foreach inst [[ord::get_db_block] getInsts] {
-    # SRAMs clock on clk, or rclk and wclk; a hardened slice's clock pin is core_clk and stays a sink
+    if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} { continue }
+    if {[llength [pme_clock_sram_sinks $net]]} { lappend gates $inst }
+  }
+  return $gates
+}
+
+# The tree builder gives macros a tree of their own, which clocks the SRAMs well ahead of the
+# flip-flops around them and then needs hold buffers at every SRAM input. Each SRAM's clock gate
+# is therefore taken off the clock before the tree is built, with the SRAM pins left on its
+# output, so that the builder sees no sink below it; a direct SRAM clock pin is taken off
+# itself. After the tree, each goes back on the parent net of the nearest leaf of its own clock.
+proc pme_clock_detach_macros {} {
+  set ::pme_detached_gates {}
+  set ::pme_detached_clock_pins {}
+  set gated {}
+  foreach gate [pme_clock_sram_gates] {
+    lappend gated {*}[pme_clock_sram_sinks [[$gate findITerm GCLK] getNet]]
+    set iterm [$gate findITerm CLK]
+    if {[$iterm getNet] eq "NULL"} { continue }
+    lappend ::pme_detached_gates [list $gate [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+  # a hardened slice's clock pin is core_clk and stays a sink
+  foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} { continue }
     foreach pin {clk rclk wclk} {
       set iterm [$inst findITerm $pin]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { continue }
+      if {$iterm in $gated} { continue }
       lappend ::pme_detached_clock_pins [list $iterm [[$iterm getNet] getName]]
       $iterm disconnect
     }
   }
-  utl::info FLW 930 "clock: [llength $::pme_detached_clock_pins] SRAM clock pins detached before the tree"
+  utl::info FLW 930 "clock: [llength $::pme_detached_gates] SRAM clock gates and [llength $::pme_detached_clock_pins] direct SRAM clock pins detached before the tree"
 }
 
 # the net at the root of the tree that a clock net belongs to, above the tree's buffers
@@ -60,67 +113,112 @@ proc pme_clock_leaves {} {
   return $leaves
 }
 
-proc pme_clock_sram_buffer {block leaf iterm px py} {
-  set driver ""
-  foreach other [$leaf getITerms] {
-    if {[$other isOutputSignal]} { set driver [$other getInst] }
+# the leaf of a root net's tree nearest to a point, or ""
+proc pme_clock_nearest_leaf {leaves root x y} {
+  set best ""
+  set best_distance 0
+  if {![dict exists $leaves $root]} { return "" }
+  foreach leaf [dict get $leaves $root] {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
   }
-  set parent [[$driver findITerm A] getNet]
-  set master [[ord::get_db] findMaster [[$driver getMaster] getName]]
+  return $best
+}
+
+# the input net of the buffer that drives a leaf
+proc pme_clock_parent_net {leaf} {
+  return [[[pme_clock_driver_of $leaf] findITerm A] getNet]
+}
+
+proc pme_clock_pins_center {iterms} {
+  set xs 0
+  set ys 0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    incr xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$xs / [llength $iterms]}] [expr {$ys / [llength $iterms]}]]
+}
+
+# beside the pins, outside the macro; the detailed placement after the tree legalizes it
+proc pme_clock_place_beside {inst iterms} {
+  lassign [pme_clock_pins_center $iterms] x y
+  set box [[[lindex $iterms 0] getInst] getBBox]
+  if {$x >= [$box xMin] && $x <= [$box xMax]} {
+    set x [expr {$x - [$box xMin] <= [$box xMax] - $x ? [$box xMin] - 2000 : [$box xMax] + 1000}]
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc pme_clock_sram_buffer {block master input iterms} {
   set index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_sram_buffer_*]]
   set buffer [odb::dbInst_create $block $master clock_sram_buffer_$index]
   set net [odb::dbNet_create $block clock_sram_net_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
+  [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $net
-  # beside the pin, outside the macro; the detailed placement after the tree legalizes it
-  set box [[$iterm getInst] getBBox]
-  set x [expr {$px <= [$box xMin] + 10 ? [$box xMin] - 2000 : [$box xMax] + 1000}]
-  $buffer setLocation $x $py
-  $buffer setPlacementStatus PLACED
-  return $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  pme_clock_place_beside $buffer $iterms
+  return $buffer
 }
 
-# each SRAM clock pin goes back on its own clock, on the nearest leaf of that clock's tree
+# each SRAM gate, and each direct SRAM clock pin behind a buffer of its own, goes back on its
+# own clock at the leaf level, on the parent net of the leaf nearest to its pins; a leaf's own
+# wire to an SRAM gave a slow edge and a late arrival
 proc pme_clock_attach_macros {} {
   set block [ord::get_db_block]
   set leaves [pme_clock_leaves]
   set attached 0
   set direct 0
-  foreach entry $::pme_detached_clock_pins {
-    lassign $entry iterm old_name
-    set box [$iterm getBBox]
-    set px [expr {([$box xMin] + [$box xMax]) / 2}]
-    set py [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    set best_distance 0
-    if {[dict exists $leaves $old_name]} {
-      foreach leaf [dict get $leaves $old_name] {
-        lassign $leaf net x y
-        set distance [expr {abs($x - $px) + abs($y - $py)}]
-        if {$best eq "" || $distance < $best_distance} {
-          set best $net
-          set best_distance $distance
-        }
-      }
-    }
-    if {$best eq ""} {
+  foreach entry $::pme_detached_gates {
+    lassign $entry gate old_name
+    set pins [pme_clock_sram_sinks [[$gate findITerm GCLK] getNet]]
+    set leaf [pme_clock_nearest_leaf $leaves $old_name {*}[pme_clock_pins_center $pins]]
+    if {$leaf eq ""} {
       # a clock without a tree of flip-flops keeps its own net
-      set best [$block findNet $old_name]
-      if {$best eq "NULL"} {
-        utl::error FLW 931 "clock: net $old_name of [[$iterm getInst] getName] is gone after the tree"
+      set net [$block findNet $old_name]
+      if {$net eq "NULL"} {
+        utl::error FLW 931 "clock: net $old_name of [$gate getName] is gone after the tree"
       }
       incr direct
     } else {
-      # a leaf's own wire to the SRAM gave a slow edge and a late arrival, so the SRAM gets a
-      # buffer of its own beside its pin, at the leaf's level, on the leaf's parent net
-      set best [pme_clock_sram_buffer $block $best $iterm $px $py]
+      set net [pme_clock_parent_net $leaf]
+      pme_clock_place_beside $gate $pins
       incr attached
     }
-    $iterm connect $best
-    utl::info FLW 933 "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName] of $old_name"
+    [$gate findITerm CLK] connect $net
+    utl::info FLW 933 "clock: [$gate getName] for [llength $pins] SRAM clock pins on [$net getName] of $old_name"
   }
-  utl::info FLW 932 "clock: $attached SRAM clock pins hung on the nearest leaf of their own clock, $direct on their root net"
+  foreach entry $::pme_detached_clock_pins {
+    lassign $entry iterm old_name
+    set leaf [pme_clock_nearest_leaf $leaves $old_name {*}[pme_clock_pins_center [list $iterm]]]
+    if {$leaf eq ""} {
+      set net [$block findNet $old_name]
+      if {$net eq "NULL"} {
+        utl::error FLW 931 "clock: net $old_name of [[$iterm getInst] getName] is gone after the tree"
+      }
+      $iterm connect $net
+      incr direct
+    } else {
+      set driver [pme_clock_driver_of $leaf]
+      set buffer [pme_clock_sram_buffer $block [$driver getMaster] [pme_clock_parent_net $leaf] [list $iterm]]
+      set net [[$buffer findITerm A] getNet]
+      incr attached
+    }
+    utl::info FLW 933 "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName] of $old_name"
+  }
+  utl::info FLW 932 "clock: $attached SRAM clock gates or pins hung on the nearest leaf of their own clock, $direct on their root net"
+  set ::pme_detached_gates {}
+  set ::pme_detached_clock_pins {}
 }
 
 # a leaf already at the largest buffer gives the eastern half of its sinks to a twin on
@@ -196,6 +294,101 @@ proc pme_clock_upsize_leaves {limit} {
   }
 }
 
+proc pme_clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  return $loads
+}
+
+# slew at a pin in ps, the larger edge at any corner, or 0 untimed
+proc pme_clock_pin_slew {iterm} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set slew 0
+  foreach property {slew_max_rise slew_max_fall} {
+    set value [get_property $pin $property]
+    if {$value ne "" && $value > $slew} { set slew $value }
+  }
+  return $slew
+}
+
+proc pme_clock_worst_slew {iterms} {
+  return [tcl::mathfunc::max 0 {*}[lmap iterm $iterms {pme_clock_pin_slew $iterm}]]
+}
+
+# steps a cell up its ladder of sizes until the edges at its loads are within the limit; 0 if
+# even the largest misses. The size of a cell changes those edges by less than a picosecond
+# against a new estimate of the wires, so none is made here.
+proc pme_clock_upsize {inst ladder loads limit} {
+  regexp {^([A-Za-z0-9]+)_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> size vt
+  set index [lsearch -exact $ladder $size]
+  while {[pme_clock_worst_slew $loads] > $limit} {
+    if {$index < 0 || $index == [llength $ladder] - 1} { return 0 }
+    incr index
+    replace_cell [sta::find_instance [$inst getName]] [lindex $ladder $index]_ASAP7_75t_$vt
+  }
+  return 1
+}
+
+# An SRAM gate drives its SRAM clock pins itself and takes the smallest gate of its threshold
+# voltage whose edge at every pin is within the limit. The largest gate gave 86 to 88 ps at a
+# node bank's two macros, and a staging buffer's four pins (100 fF) are over every gate's 92 fF load
+# limit, so where the largest gate misses, each pin gets a buffer of its own beside it, as a
+# direct pin does, and the gate is sized again from the smallest size to drive those buffers.
+proc pme_clock_size_sram_gates {limit} {
+  set block [ord::get_db_block]
+  set gate_ladder {ICGx1 ICGx2 ICGx2p67DC ICGx3 ICGx4 ICGx4DC ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC}
+  set buffer_ladder {BUFx12f BUFx16f BUFx24}
+  set gates [pme_clock_sram_gates]
+  estimate_parasitics -placement
+  set missed {}
+  foreach gate $gates {
+    set net [[$gate findITerm GCLK] getNet]
+    if {![pme_clock_upsize $gate $gate_ladder [pme_clock_loads $net] $limit]} {
+      lappend missed $gate
+    }
+  }
+
+  foreach gate $missed {
+    set net [[$gate findITerm GCLK] getNet]
+    set pins [pme_clock_loads $net]
+    utl::info FLW 965 [format "clock: %s misses %s ps at %d SRAM clock pins as %s (%.1f ps), so each pin gets a buffer of its own" \
+      [$gate getName] $limit [llength $pins] [[$gate getMaster] getName] [pme_clock_worst_slew $pins]]
+    regexp {_ASAP7_75t_([A-Z]+)$} [[$gate getMaster] getName] -> vt
+    set master [[ord::get_db] findMaster [lindex $buffer_ladder 0]_ASAP7_75t_$vt]
+    foreach iterm $pins {
+      pme_clock_sram_buffer $block $master $net [list $iterm]
+    }
+    replace_cell [sta::find_instance [$gate getName]] [lindex $gate_ladder 0]_ASAP7_75t_$vt
+  }
+  if {[llength $missed]} {
+    estimate_parasitics -placement
+    foreach gate $missed {
+      set net [[$gate findITerm GCLK] getNet]
+      foreach iterm [pme_clock_loads $net] {
+        set buffer [$iterm getInst]
+        pme_clock_upsize $buffer $buffer_ladder [pme_clock_loads [[$buffer findITerm Y] getNet]] $limit
+      }
+      pme_clock_upsize $gate $gate_ladder [pme_clock_loads $net] $limit
+    }
+  }
+
+  foreach gate $gates {
+    set pins [pme_clock_sram_sinks [[$gate findITerm GCLK] getNet]]
+    set buffers 0
+    foreach iterm $pins {
+      if {[pme_clock_driver_of [$iterm getNet]] ne $gate} { incr buffers }
+    }
+    set slew [pme_clock_worst_slew $pins]
+    utl::info FLW 966 [format "clock: %s (%s) clocks %d SRAM pin(s), %d behind buffers, edges up to %.1f ps" \
+      [$gate getName] [[$gate getMaster] getName] [llength $pins] $buffers $slew]
+    if {$slew > $limit} {
+      utl::warn FLW 967 "clock: SRAM pins behind [$gate getName] stay above $limit ps"
+    }
+  }
+}
+
 # latest arrival of a rising clock edge at a pin at the slow corner, in ps, or "" untimed
 proc pme_clock_arrival {pin} {
   set vertex [lindex [$pin vertices] 0]
@@ -252,15 +445,28 @@ proc pme_clock_arrivals {} {
     [lindex $all 0] [lindex $all end] $leaves $srams]
 }
 
+# the cell through which an SRAM clock net hangs on the tree: its gate, or its own buffer
+proc pme_clock_sram_feed_cell {net} {
+  set cell [pme_clock_driver_of $net]
+  if {$cell eq ""} { return "" }
+  if {[string match clock_sram_buffer_* [$cell getName]]} {
+    set gate [pme_clock_driver_of [[$cell findITerm A] getNet]]
+    if {$gate ne "" && [string match ICG* [[$gate getMaster] getName]]} { return $gate }
+    return $cell
+  }
+  if {[string match ICG* [[$cell getMaster] getName]]} { return $cell }
+  return ""
+}
+
 # The tree builder balances each clock gate's branch on its own, and one leaf of a lane's gated
 # branch clocked its flip-flops 15 ps before the first percentile of the slice's flip-flops; an
 # SRAM's buffer at the far end of its parent net clocked that SRAM 10 ps after the 99th. Both set
 # the slice's clock spread, and so the block's skew at the top. With the arrivals estimated after
 # the tree, a leaf whose latest flip-flop is clocked more than 'margin' ps before the first
 # percentile gets a buffer of its driver's size between the driver and those flip-flops, and an SRAM
-# clocked after the 99th percentile has its buffer fed one level up the tree, by a buffer beside
-# its parent net's driver. A change that overshoots the other bound, or gains nothing, is taken
-# back.
+# clocked after the 99th percentile has its gate, or its own buffer, fed one level up the tree, by
+# a buffer beside its parent net's driver. A change that overshoots the other bound, or gains
+# nothing, is taken back.
 proc pme_clock_balance {margin} {
   set block [ord::get_db_block]
   lassign [pme_clock_arrivals] low high earliest latest leaves srams
@@ -291,19 +497,27 @@ proc pme_clock_balance {margin} {
     $buffer setPlacementStatus PLACED
     lappend delayed [list $buffer $net $out $sinks $arrival]
   }
-  set moved {}
+  # an SRAM is fed where its gate, or its own buffer, hangs on the tree; a gate's pins share it
+  set late [dict create]
   foreach sram $srams {
     lassign $sram name net arrival
+    set cell [pme_clock_sram_feed_cell $net]
+    if {$cell eq ""} { continue }
+    if {![dict exists $late $cell] || [dict get $late $cell] < $arrival} {
+      dict set late $cell $arrival
+    }
+  }
+  set moved {}
+  dict for {cell arrival} $late {
     if {$arrival <= $high} { continue }
-    set buffer [pme_clock_buffer_of $net]
-    if {$buffer eq "" || ![string match clock_sram_buffer_* [$buffer getName]]} { continue }
-    set parent [[$buffer findITerm A] getNet]
+    set input [$cell findITerm [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]]
+    set parent [$input getNet]
     set parent_driver [pme_clock_buffer_of $parent]
     if {$parent_driver eq ""} { continue }
     set grandparent [[$parent_driver findITerm A] getNet]
     # a feed buffer beside the parent's driver, on the grandparent net, drives the wire to the
-    # SRAM's buffer: the SRAM keeps the flip-flops' depth, and the grandparent net, which also
-    # clocks the parent's other leaves, takes one short branch only
+    # SRAM's gate or buffer: the SRAM keeps the flip-flops' depth, and the grandparent net, which
+    # also clocks the parent's other leaves, takes one short branch only
     set index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_sram_feed_*]]
     set feed [odb::dbInst_create $block [$parent_driver getMaster] clock_sram_feed_$index]
     set feed_net [odb::dbNet_create $block clock_sram_feed_net_$index]
@@ -312,9 +526,9 @@ proc pme_clock_balance {margin} {
     [$feed findITerm Y] connect $feed_net
     $feed setLocation {*}[$parent_driver getLocation]
     $feed setPlacementStatus PLACED
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $feed_net
-    lappend moved [list $name $buffer $parent $feed $feed_net $arrival]
+    $input disconnect
+    $input connect $feed_net
+    lappend moved [list $cell $input $parent $feed $feed_net $arrival]
   }
   if {![llength $delayed] && ![llength $moved]} {
     utl::info FLW 953 "clock: no leaf before the 1st percentile and no SRAM after the 99th"
@@ -334,16 +548,21 @@ proc pme_clock_balance {margin} {
     }
   }
   foreach item $moved {
-    lassign $item name buffer parent feed feed_net arrival
-    set now [lindex [lsearch -exact -inline -index 0 $new_srams $name] 2]
-    if {$now < $low || $now >= $arrival} {
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $parent
+    lassign $item cell input parent feed feed_net arrival
+    set now {}
+    foreach sram $new_srams {
+      lassign $sram name net new_arrival
+      if {[pme_clock_sram_feed_cell $net] eq $cell} { lappend now $new_arrival }
+    }
+    set now [lsort -real $now]
+    if {[lindex $now 0] < $low || [lindex $now end] >= $arrival} {
+      $input disconnect
+      $input connect $parent
       odb::dbInst_destroy $feed
       odb::dbNet_destroy $feed_net
-      utl::info FLW 957 "clock: $name at [format %.1f $arrival] ps would be clocked at [format %.1f $now] ps behind a feed one level up; left as it was"
+      utl::info FLW 957 "clock: SRAMs behind [$cell getName] at [format %.1f $arrival] ps would be clocked at [format %.1f [lindex $now 0]] to [format %.1f [lindex $now end]] ps behind a feed one level up; left as they were"
     } else {
-      utl::info FLW 958 "clock: $name from [format %.1f $arrival] to [format %.1f $now] ps, [$buffer getName] behind [$feed getName] one level up"
+      utl::info FLW 958 "clock: SRAMs behind [$cell getName] from [format %.1f $arrival] to [format %.1f [lindex $now end]] ps, behind [$feed getName] one level up"
     }
   }
   lassign [pme_clock_arrivals] low high earliest latest leaves srams

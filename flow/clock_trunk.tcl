@@ -162,7 +162,8 @@ proc pme_trunk_gates {net} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[string match ICG* $master]} {
-        lappend gates $inst
+        # an SRAM's gate stands at the leaf level, so it goes with the branch it hangs on
+        if {![llength [pme_clock_sram_sinks [[$inst findITerm GCLK] getNet]]]} { lappend gates $inst }
       } elseif {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
         lappend nets [[$inst findITerm Y] getNet]
       }
@@ -180,7 +181,8 @@ proc pme_trunk_tree_nets {branch} {
   return $nets
 }
 
-# clock pins of registers and SRAMs below a net, through buffers and, if asked, clock gates
+# clock pins of registers and SRAMs below a net, through buffers and SRAM gates and, if asked,
+# the other clock gates
 proc pme_trunk_register_pins {net {through_gates 1}} {
   set pins {}
   set nets [list $net]
@@ -193,7 +195,8 @@ proc pme_trunk_register_pins {net {through_gates 1}} {
       if {[$iterm isOutputSignal]} { continue }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match ICG* $master] && !$through_gates} { continue }
+      if {[string match ICG* $master] && !$through_gates
+          && ![llength [pme_clock_sram_sinks [[$inst findITerm GCLK] getNet]]]} { continue }
       if {![string match BUF* $master] && ![string match ICG* $master]} {
         lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
         continue

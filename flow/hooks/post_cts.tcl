@@ -4,6 +4,7 @@ set_propagated_clock [all_clocks]
 # sign-off allows 60 ps of clock slew at the typical corner, about 66 ps at the slow one
 # once routed; the placement estimate read up to 20 ps less than the routed slice
 pme_clock_upsize_leaves 45
+pme_clock_size_sram_gates 45
 # the earliest leaf and the latest SRAMs brought within the flip-flops' spread (flow/clock.tcl);
 # the top's flip-flops are few and its trunk is balanced to the slices' views in its own step
 if {[info exists ::env(PME_CLOCK_BALANCE)] && $::env(PME_CLOCK_BALANCE)} {
@@ -15,9 +16,10 @@ set ::clock_tree_built 1
 read_sdc $::env(PME_SDC)
 
 # sram inputs at the top
-# an SRAM is clocked behind a buffer of its own, whose routed wire made its clock later than
-# the estimate and left 0.9 ps of hold at the context table's data pins, so repair works to
-# a larger hold uncertainty at the SRAMs' clock pins; a pin's value replaces the clock's
+# an SRAM's gate hangs one level above the leaves, where the routed wire to the SRAM's own
+# buffer that stood there before made its clock later than the estimate and left 0.9 ps of hold
+# at the context table's data pins, so repair works to a larger hold uncertainty at the SRAMs'
+# clock pins; a pin's value replaces the clock's
 if {[info exists ::env(PME_SRAM_HOLD_UNCERTAINTY)]} {
   set sram_clock_pins {}
   foreach master $::env(PME_SRAMS) {

@@ -25,9 +25,8 @@ foreach cell $::pme_trunk_cells {
 # only the nets below the branch are listed, so the trunk keeps its own buffers
 clock_tree_synthesis -clk_nets [pme_trunk_tree_nets $branch] -sink_clustering_enable -repair_clock_nets
 
-# the SRAMs go on the register tree before the balance is measured
+# the SRAM gates go on the register tree before the balance is measured
 pme_clock_attach_macros
-set ::pme_detached_clock_pins {}
 
 # balance against the slices
 set_propagated_clock [all_clocks]
