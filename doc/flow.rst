@@ -354,11 +354,22 @@ its input inverted.
 
 After global placement the flip-flops are grouped by the clock port that
 reaches them through buffers and clock gates, ordered along a Hilbert curve
-over the core and cut into chains of equal length. A chain runs from
-``scan_in[i]`` from QN to SI and ends on ``scan_out[i]`` through a buffer that
-takes the place of the port's tie cell. The first stage of a synchronizer is
-always followed by its second stage, so it drives nothing else and no chain
-ends on it. ``scan_en`` drives every SE pin and the test enable of every clock
+over the core and cut into chains of equal length, so that placement and its
+repair see the chains' nets. Once the clock tree is built, the tree step's
+hook takes the chains apart and stitches them again before timing repair,
+with the same clocks, ports and lengths, in the order of a walk down the tree.
+The flip-flops of one leaf follow each other, nearest first, and the branches
+below each net are taken latest first, so that a hop between leaves mostly
+joins two leaves of one parent and goes from the later to the earlier. A hop
+within a leaf shares its whole clock path, while a hop between leaves is timed
+for hold against the delay below their common net, derated early at launch
+and late at capture. Buffers left without a load by the new order are removed,
+and the new hops are repaired for slew before timing.
+
+A chain runs from ``scan_in[i]`` from QN to SI and ends on ``scan_out[i]``
+through a buffer that takes the place of the port's tie cell. The first stage
+of a synchronizer is always followed by its second stage, so it drives nothing
+else and no chain ends on it. ``scan_en`` drives every SE pin and the test enable of every clock
 gate, and the flow buffers it for slew and load.
 
 ============ ===================== ==========================================
@@ -370,8 +381,9 @@ top          7 on ``core_clk``,    ``scan_in[7:0]``, ``scan_out[7:0]``; the
                                    ``scan_out[39:8]``
 ============ ===================== ==========================================
 
-The stitching script writes ``scan_chains.csv`` beside the placed database,
-with each chain's clock, length and end flip-flops.
+Each stitching writes ``scan_chains.csv`` in the results folder, with each
+chain's clock, length and end flip-flops, so after the tree step the file
+holds that step's chains.
 
 Power grid
 ----------

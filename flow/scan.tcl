@@ -1,19 +1,3 @@
-# Full scan on the database
-#
-# pme_scan_swap replaces every flip-flop by the scan flip-flop of the same drive and
-# threshold voltage, keeping its name and its D, CLK and QN nets. It runs on the
-# synthesized database, so that the floorplan sizes the core with scan flip-flops.
-#
-# pme_scan_stitch joins the scan flip-flops into chains after global placement:
-# flip-flops are grouped by the clock port that reaches them, ordered along a
-# Hilbert curve over the core and cut into chains of equal length. Each chain starts
-# at scan_in[i], passes QN to SI, and ends at scan_out[i] through a buffer. The first
-# stage of a synchronizer is always followed by its own second stage, so that no
-# chain ends on it and it drives nothing but the second stage.
-#
-# PME_SCAN_CHAINS lists the chains as clock port and count, for example
-# "core_clk 7 apb_clk 1"; chain numbers are given in that order.
-
 proc pme_scan_master_of {name} {
   # DFFHQNx<n>_ASAP7_75t_<vt> -> SDFHx<n>_ASAP7_75t_<vt>
   if {[regexp {^DFFHQNx([1-3])_ASAP7_75t_([A-Z]+)$} $name -> drive vt]} {
@@ -22,6 +6,8 @@ proc pme_scan_master_of {name} {
   return ""
 }
 
+# every flip-flop becomes the scan flip-flop of its drive and threshold voltage, with its name
+# and its D, CLK and QN nets, on the synthesized database so that the floorplan is sized for it
 proc pme_scan_swap {} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -74,30 +60,32 @@ proc pme_scan_swap {} {
   utl::info FLW 913 "scan: $swapped flip-flops swapped for scan flip-flops"
 }
 
-# the clock port that reaches a clock pin, through buffers, inverters and clock gates
-proc pme_scan_clock_root {iterm} {
-  set seen 0
-  while {$seen < 64} {
-    incr seen
-    set net [$iterm getNet]
-    if {$net eq "NULL"} { return "" }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
-    }
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} { set driver $other }
-    }
-    if {$driver eq ""} { return "" }
-    set inst [$driver getInst]
+# the clock net above a clock net, through a buffer, inverter or clock gate, or ""
+proc pme_scan_clock_parent {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { continue }
+    set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
-      set iterm [$inst findITerm CLK]
+      set input [[$inst findITerm CLK] getNet]
     } elseif {[string match BUF* $master] || [string match INV* $master] || [string match CKINV* $master]} {
-      set iterm [$inst findITerm A]
+      set input [[$inst findITerm A] getNet]
     } else {
       return ""
     }
+    return [expr {$input eq "NULL" ? "" : $input}]
+  }
+  return ""
+}
+
+# the clock port that reaches a clock pin, through buffers, inverters and clock gates
+proc pme_scan_clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set seen 0} {$seen < 64 && $net ne "" && $net ne "NULL"} {incr seen} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set net [pme_scan_clock_parent $net]
   }
   return ""
 }
@@ -136,7 +124,146 @@ proc pme_scan_net {block name} {
   return $net
 }
 
-proc pme_scan_stitch {report} {
+# flip-flops along a Hilbert curve over the core
+proc pme_scan_placement_order {block insts} {
+  set core [$block getCoreArea]
+  set x0 [$core xMin]
+  set y0 [$core yMin]
+  set span [expr {max([$core dx], [$core dy])}]
+  set order 10
+  set cells [expr {1 << $order}]
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set gx [expr {min($cells - 1, int(double($x - $x0) / $span * $cells))}]
+    set gy [expr {min($cells - 1, int(double($y - $y0) / $span * $cells))}]
+    lappend keyed [list [pme_scan_hilbert $order [expr {max(0, $gx)}] [expr {max(0, $gy)}]] $inst]
+  }
+  return [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+}
+
+# flip-flops in the order of a walk down the built clock tree, so that most hops stay on one
+# leaf and the rest join leaves of one parent. A hop between leaves times hold against the
+# delay below their common net, derated early at launch and late at capture, so the branches
+# of each net are taken latest first and the capture leaf is the earlier one. The flip-flops of
+# a leaf, clocked within a picosecond of each other, follow their nearest neighbours.
+proc pme_scan_tree_order {insts} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set flops [dict create]
+  set children [dict create]
+  set roots {}
+  foreach inst $insts {
+    set net [[$inst findITerm CLK] getNet]
+    dict lappend flops $net $inst
+    while {1} {
+      set parent [pme_scan_clock_parent $net]
+      if {$parent eq ""} {
+        if {$net ni $roots} { lappend roots $net }
+        break
+      }
+      if {[dict exists $children $parent] && $net in [dict get $children $parent]} { break }
+      dict lappend children $parent $net
+      set net $parent
+    }
+  }
+
+  # mean clock arrival below each net
+  set arrivals [dict create]
+  set totals [dict create]
+  dict for {net members} $flops {
+    set sum 0.0
+    foreach inst $members {
+      set arrival [pme_clock_arrival [sta::find_pin "[$inst getName]/CLK"]]
+      if {$arrival eq ""} {
+        utl::error FLW 923 "scan: no clock arrival at [$inst getName]"
+      }
+      dict set arrivals $inst $arrival
+      set sum [expr {$sum + $arrival}]
+    }
+    dict set totals $net [list $sum [llength $members]]
+  }
+  set ordered {}
+  foreach root $roots {
+    pme_scan_tree_totals $root $children totals
+    pme_scan_tree_walk $root $children $flops $arrivals $totals ordered
+  }
+  return $ordered
+}
+
+proc pme_scan_tree_totals {net children totals_name} {
+  upvar $totals_name totals
+  set sum 0.0
+  set count 0
+  if {[dict exists $totals $net]} {
+    lassign [dict get $totals $net] sum count
+  }
+  if {[dict exists $children $net]} {
+    foreach child [dict get $children $net] {
+      lassign [pme_scan_tree_totals $child $children totals] child_sum child_count
+      set sum [expr {$sum + $child_sum}]
+      incr count $child_count
+    }
+  }
+  dict set totals $net [list $sum $count]
+  return [list $sum $count]
+}
+
+proc pme_scan_tree_walk {net children flops arrivals totals ordered_name} {
+  upvar $ordered_name ordered
+  # the flip-flops on a net that also drives branches count as one more branch
+  set branches {}
+  if {[dict exists $children $net]} {
+    foreach child [dict get $children $net] {
+      lassign [dict get $totals $child] sum count
+      lappend branches [list [expr {$sum / $count}] net $child]
+    }
+  }
+  if {[dict exists $flops $net]} {
+    set members [dict get $flops $net]
+    set sum 0.0
+    foreach inst $members {
+      set sum [expr {$sum + [dict get $arrivals $inst]}]
+    }
+    lappend branches [list [expr {$sum / [llength $members]}] flops $members]
+  }
+  foreach branch [lsort -real -decreasing -index 0 $branches] {
+    lassign $branch arrival kind item
+    if {$kind eq "net"} {
+      pme_scan_tree_walk $item $children $flops $arrivals $totals ordered
+      continue
+    }
+    set left $item
+    while {[llength $left]} {
+      if {[llength $ordered]} {
+        lassign [[lindex $ordered end] getLocation] x y
+      } else {
+        lassign [[lindex $left 0] getLocation] x y
+      }
+      set best 0
+      set best_distance ""
+      for {set i 0} {$i < [llength $left]} {incr i} {
+        lassign [[lindex $left $i] getLocation] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $i
+          set best_distance $distance
+        }
+      }
+      lappend ordered [lindex $left $best]
+      set left [lreplace $left $best $best]
+    }
+  }
+}
+
+# Chains of each clock port, cut to equal lengths from one order of its flip-flops: along a
+# Hilbert curve over the core after global placement ('placement'), or down the built clock
+# tree ('tree'), which takes the chains apart first and keeps their port buffers. A chain runs
+# from scan_in[i] through QN to SI and ends on scan_out[i] through a buffer. The first stage of
+# a synchronizer is always followed by its second, so it drives nothing else and no chain ends
+# on it. PME_SCAN_CHAINS gives each clock port and its number of chains ("core_clk 7 apb_clk 1"),
+# numbered in that order.
+proc pme_scan_stitch {report {order placement}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set spec $::env(PME_SCAN_CHAINS)
@@ -144,7 +271,6 @@ proc pme_scan_stitch {report} {
 
   # scan flip-flops by clock port
   set by_clock [dict create]
-  set names [dict create]
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
     set root [pme_scan_clock_root [$inst findITerm CLK]]
@@ -152,7 +278,6 @@ proc pme_scan_stitch {report} {
       utl::error FLW 915 "scan: no clock port reaches [$inst getName]"
     }
     dict lappend by_clock $root $inst
-    dict set names [$inst getName] $inst
   }
   foreach root [dict keys $by_clock] {
     if {[lsearch -exact [dict keys $spec] $root] < 0} {
@@ -160,12 +285,9 @@ proc pme_scan_stitch {report} {
     }
   }
 
-  set core [$block getCoreArea]
-  set x0 [$core xMin]
-  set y0 [$core yMin]
-  set span [expr {max([$core dx], [$core dy])}]
-  set order 10
-  set cells [expr {1 << $order}]
+  if {$order eq "tree"} {
+    pme_scan_unstitch $block [concat {*}[dict values $by_clock]]
+  }
 
   set chain 0
   set channel [open $report w]
@@ -174,16 +296,11 @@ proc pme_scan_stitch {report} {
     if {![dict exists $by_clock $root]} {
       utl::error FLW 917 "scan: no flip-flops on $root"
     }
-    set keyed {}
-    foreach inst [dict get $by_clock $root] {
-      lassign [$inst getLocation] x y
-      set gx [expr {min($cells - 1, int(double($x - $x0) / $span * $cells))}]
-      set gy [expr {min($cells - 1, int(double($y - $y0) / $span * $cells))}]
-      lappend keyed [list [pme_scan_hilbert $order [expr {max(0, $gx)}] [expr {max(0, $gy)}]] $inst]
+    if {$order eq "tree"} {
+      set ordered [pme_scan_tree_order [dict get $by_clock $root]]
+    } else {
+      set ordered [pme_scan_placement_order $block [dict get $by_clock $root]]
     }
-    set ordered {}
-    foreach item [lsort -integer -index 0 $keyed] { lappend ordered [lindex $item 1] }
-
     # each synchronizer's second stage follows its first
     set seconds [dict create]
     foreach inst $ordered {
@@ -237,18 +354,54 @@ proc pme_scan_stitch {report} {
   close $channel
 }
 
+# every SI pin off its chain; a buffer left driving nothing goes too, but the port buffers stay.
+# The resizer removes them, since a buffer destroyed in the database left a stale pin in its
+# parasitics and stopped the next repair (ORD-2018).
+proc pme_scan_unstitch {block insts} {
+  foreach inst $insts {
+    [$inst findITerm SI] disconnect
+  }
+  estimate_parasitics -placement
+  set removed 0
+  set tried {}
+  while {1} {
+    set loose {}
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]] || [string match scan_*_buffer_* [$inst getName]]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {[$inst getName] in $tried} { continue }
+      if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])} {
+        lappend loose [sta::find_instance [$inst getName]]
+        lappend tried [$inst getName]
+      }
+    }
+    if {![llength $loose]} { break }
+    rsz::remove_buffers_cmd $loose
+    incr removed [llength $loose]
+  }
+  utl::info FLW 924 "scan: [llength $insts] flip-flops taken off their chains, $removed buffers left without a load removed"
+}
+
 proc pme_scan_connect {block db chain members scan_en} {
   # every input port meets a buffer before any logic
-  set in_net [pme_scan_net $block "scan_in\[$chain\]"]
-  set in_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer_$chain"]
-  set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
-  [$in_buffer findITerm A] connect $in_net
-  [$in_buffer findITerm Y] connect $previous
-  set pin_box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
-  $in_buffer setLocation [$pin_box xMin] [$pin_box yMin]
-  $in_buffer setPlacementStatus PLACED
+  set in_buffer [$block findInst "scan_in_buffer_$chain"]
+  if {$in_buffer eq "NULL"} {
+    set in_net [pme_scan_net $block "scan_in\[$chain\]"]
+    set in_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer_$chain"]
+    [$in_buffer findITerm A] connect $in_net
+    [$in_buffer findITerm Y] connect [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    set pin_box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
+    $in_buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $in_buffer setPlacementStatus PLACED
+  }
+  set previous [[$in_buffer findITerm Y] getNet]
   foreach inst $members {
-    [$inst findITerm SE] connect $scan_en
+    # a chain stitched before keeps its enable, which the flow has buffered since
+    if {[[$inst findITerm SE] getNet] eq "NULL"} {
+      [$inst findITerm SE] connect $scan_en
+    }
     [$inst findITerm SI] connect $previous
     set qn [$inst findITerm QN]
     set previous [$qn getNet]
@@ -259,22 +412,26 @@ proc pme_scan_connect {block db chain members scan_en} {
   }
 
   # the port's tie cell gives way to a buffer from the last flip-flop
-  set out_name "scan_out\[$chain\]"
-  set out_net [pme_scan_net $block $out_name]
-  foreach iterm [$out_net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal]} {
-      if {![string match TIE* [[$inst getMaster] getName]]} {
-        utl::error FLW 922 "scan: $out_name is driven by [$inst getName], not a tie cell"
+  set buffer [$block findInst "scan_out_buffer_$chain"]
+  if {$buffer eq "NULL"} {
+    set out_name "scan_out\[$chain\]"
+    set out_net [pme_scan_net $block $out_name]
+    foreach iterm [$out_net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        if {![string match TIE* [[$inst getMaster] getName]]} {
+          utl::error FLW 922 "scan: $out_name is driven by [$inst getName], not a tie cell"
+        }
+        odb::dbInst_destroy $inst
       }
-      odb::dbInst_destroy $inst
     }
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
+    [$buffer findITerm Y] connect $out_net
+  } else {
+    [$buffer findITerm A] disconnect
   }
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
   [$buffer findITerm A] connect $previous
-  [$buffer findITerm Y] connect $out_net
-  set last [lindex $members end]
-  lassign [$last getLocation] x y
+  lassign [[lindex $members end] getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }

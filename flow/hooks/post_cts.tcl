@@ -33,7 +33,14 @@ if {[info exists ::env(PME_SRAM_HOLD_UNCERTAINTY)]} {
   set_clock_uncertainty -hold $::env(PME_SRAM_HOLD_UNCERTAINTY) $sram_clock_pins
   utl::info FLW 935 "clock: hold uncertainty $::env(PME_SRAM_HOLD_UNCERTAINTY) ps at [llength $sram_clock_pins] SRAM clock pins"
 }
+
+# scan chains
+# stitched again down the built tree, so that most hops share a leaf and the rest mostly join
+# leaves of one parent, later to earlier; its long hops between branches are then buffered
+source $::env(PME_ROOT)/flow/scan.tcl
+pme_scan_stitch $::env(RESULTS_DIR)/scan_chains.csv tree
 estimate_parasitics -placement
+repair_design_helper
 
 repair_timing_helper
 detailed_placement
