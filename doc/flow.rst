@@ -272,8 +272,8 @@ hook resizes the gates itself. A class map or a root table, one pin of 25 fF,
 takes ``ICGx6p67DC`` at about 40 ps. The largest gate gives 86 to 88 ps at
 a node bank's two macros, and a staging buffer's four pins (100 fF) are over
 every gate's load limit of 92 fF, so there each SRAM clock pin gets a
-``BUFx12f`` beside it and the gate drives those buffers (``ICGx4`` for a node bank and
-``ICGx5p33DC`` for the staging buffer, with edges of at most 27 ps at the
+``BUFx12f`` beside it and the gate drives those buffers (``ICGx4`` for a node
+bank and ``ICGx5p33DC`` for the staging buffer, with edges under 28 ps at the
 pins). Each gate's size and edge is logged (``FLW-0965``, ``FLW-0966``).
 
 After the tree, leaf buffers whose flip-flops see more than 45 ps of slew are
@@ -324,10 +324,10 @@ in the slice's configuration only), on the arrivals estimated at SS:
   the parent net's driver. The SRAMs of one gate move together, judged by the
   latest of them. The SRAM then keeps the flip-flops' depth, and the
   grandparent net, which also drives the parent's other leaves, takes one
-  short branch and no long wire. A first version that hung the SRAM's buffer on the grandparent
-  net directly moved the two SRAMs 46 ps earlier, to 288.4 and 300.3 ps,
-  close to the first percentile; with the feed buffer they came to 299.2 and
-  318.4 ps;
+  short branch and no long wire. A first version that hung the SRAM's buffer
+  on the grandparent net directly moved the two SRAMs 46 ps earlier, to
+  288.4 and 300.3 ps, close to the first percentile; with the feed buffer
+  they came to 299.2 and 318.4 ps;
 * a change that overshoots the other percentile, or gains nothing, is taken
   back, and each change is logged (``FLW-0956`` to ``FLW-0958``).
 
@@ -337,6 +337,12 @@ placed slice of the release 1.0 run. In the clean run of
 and fed the two node SRAMs ``u_high`` (335.2 to 299.2 ps and 346.3 to
 318.4 ps), and the estimated spread of flip-flops and SRAMs fell from
 76.6 ps (269.7 to 346.3 ps) to 50.2 ps (284.7 to 334.9 ps).
+
+With the SRAMs behind their own gates, the step fed five of the nine SRAM
+gates one level up (both node banks, the staging buffer and lane 0's two class
+maps), which moved them from 354.0 to 372.6 ps to 315.7 to 337.4 ps, and
+delayed four early leaves. The flip-flops then spread from 289.3 to 334.1 ps
+and the SRAMs from 307.7 to 337.4 ps (``runs/slice_scan_order.rst``).
 
 The specification's limits on the tree (595 ps insertion, 100 ps skew across
 the levels) are measured flat by ``scripts/flat_timing.py`` after routing.
@@ -363,14 +369,18 @@ below each net are taken latest first, so that a hop between leaves mostly
 joins two leaves of one parent and goes from the later to the earlier. A hop
 within a leaf shares its whole clock path, while a hop between leaves is timed
 for hold against the delay below their common net, derated early at launch
-and late at capture. Buffers left without a load by the new order are removed,
-and the new hops are repaired for slew before timing.
+and late at capture. In the Hilbert order 3,417 of the slice's 7,801 hops
+joined different leaves, and 2,380 of those were under the repair's 15 ps
+hold margin. In the tree order 515 hops join different leaves and 137 of them
+are under the margin, and the tree step inserts 2,498 hold buffers instead of
+5,637 (``runs/slice_scan_order.rst``). Buffers left without a load by the new
+order are removed, and the new hops are repaired for slew before timing.
 
 A chain runs from ``scan_in[i]`` from QN to SI and ends on ``scan_out[i]``
 through a buffer that takes the place of the port's tie cell. The first stage
 of a synchronizer is always followed by its second stage, so it drives nothing
-else and no chain ends on it. ``scan_en`` drives every SE pin and the test enable of every clock
-gate, and the flow buffers it for slew and load.
+else and no chain ends on it. ``scan_en`` drives every SE pin and the test
+enable of every clock gate, and the flow buffers it for slew and load.
 
 ============ ===================== ==========================================
 Level        Chains                Ports

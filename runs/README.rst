@@ -42,6 +42,8 @@ pme_top    global route   met       0          +15.0     0        ..    ..      
 pme_top    release        +30.1     0          +5.8      0        0     5,183        release_1_0.rst
 pme_slice  release 1.1    +19.0     0          +6.2      0        0     7,345        release_1_1.rst
 pme_top    release 1.1    +16.3     0          +7.8      0        0     5,193        release_1_1.rst
+pme_slice  clock tree     +1.9      0          +10.4     ..       ..    11,696       slice_scan_order.rst
+pme_slice  clock tree     +9.7      0          +13.5     ..       ..    11,467       slice_scan_order.rst
 ========== ============== ========= ========== ========= ======== ===== ============ ==================================
 
 Slice areas are cells and macros (synthesis counts every flip-flop at the
@@ -83,3 +85,8 @@ The release 1.1 rows are of the clean run with the slice's tree balance and
 row-end straps (``release_1_1.rst``), laid out as the release rows: sign-off
 after each level's ECO stage, overflow from global routing, DRC the detailed
 router's count at the end.
+
+The last two rows are the slice's tree step on the RTL with gated SRAM clocks,
+run in a scratch work area: first with the chains of global placement, then
+with the chains stitched again in the order of the tree. Their hold is the
+flow's estimate after its repair.
