@@ -259,10 +259,16 @@ at the leaf level, so they take no stages of their own, and their SRAMs count
 among the branch's registers. ``apb_clk`` gets a tree of its own from the
 flow.
 
-In the slice the tree builder works from the clock pin with buffers of two
-sizes (``BUFx12f`` and ``BUFx16f``) in clusters of 16 sinks within 15 um
-(``flow/pme_slice/config.mk``), against the tool's own choice of ``BUFx24``
-throughout, whose latest register was at 390 ps at placement. At both levels
+In the slice the tree builder works from the clock pin with ``BUFx12f`` in
+clusters of 16 sinks within 15 um (``flow/pme_slice/config.mk``), against the
+tool's own choice of ``BUFx24`` throughout, whose latest register was at
+390 ps at placement. The builder takes the listed buffer with the largest load
+limit at every level, so the former list of ``BUFx12f`` and ``BUFx16f`` built
+``BUFx16f`` throughout. At the tree step ``BUFx12f`` alone drew 8.34 mW of
+clock power at TT against 9.48 mW, with the flip-flops' spread 2.9 ps wider
+(run record "Slice: clock buffer list and cluster size"). Clusters of 30
+sinks within 20 um would save 2.5 mW but widened the spread by 9.6 ps, about
+half of the flat skew's margin in release 1.1. At both levels
 clock wires are estimated on the layer they use (M5 in the slice).
 
 Every SRAM is clocked through a clock gate of its own (``pme_clock_gate``),
@@ -354,7 +360,7 @@ With the SRAMs behind their own gates, the step fed five of the nine SRAM
 gates one level up (both node banks, the staging buffer and lane 0's two class
 maps), which moved them from 354.0 to 372.6 ps to 315.7 to 337.4 ps, and
 delayed four early leaves. The flip-flops then spread from 289.3 to 334.1 ps
-and the SRAMs from 307.7 to 337.4 ps (``runs/slice_scan_order.rst``).
+and the SRAMs from 307.7 to 337.4 ps (run record "Slice: SRAM gates in the tree and scan chains ordered after it").
 
 The specification's limits on the tree (595 ps insertion, 100 ps skew across
 the levels) are measured flat by ``scripts/flat_timing.py`` after routing.
@@ -385,7 +391,7 @@ and late at capture. In the Hilbert order 3,417 of the slice's 7,801 hops
 joined different leaves, and 2,380 of those were under the repair's 15 ps
 hold margin. In the tree order 515 hops join different leaves and 137 of them
 are under the margin, and the tree step inserts 2,498 hold buffers instead of
-5,637 (``runs/slice_scan_order.rst``). Buffers left without a load by the new
+5,637 (run record "Slice: SRAM gates in the tree and scan chains ordered after it"). Buffers left without a load by the new
 order are removed, and the new hops are repaired for slew before timing.
 
 A chain runs from ``scan_in[i]`` from QN to SI and ends on ``scan_out[i]``

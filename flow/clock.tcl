@@ -283,7 +283,8 @@ proc pme_clock_upsize_leaves {limit} {
       set index [lsearch -exact $ladder $size]
       if {$index < 0} { continue }
       if {$index == [llength $ladder] - 1} {
-        if {![pme_clock_split_leaf [[ord::get_db_block] findInst $name]]} { continue }
+        # the timing name escapes brackets differently from the database's, so findInst misses it
+        if {![pme_clock_split_leaf [sta::sta_to_db_inst $cell]]} { continue }
       } else {
         replace_cell $cell [lindex $ladder [expr {$index + 1}]]_ASAP7_75t_$vt
       }

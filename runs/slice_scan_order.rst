@@ -6,7 +6,7 @@ SRAM clock pins now sit on the gates' outputs. The tree step's hooks take
 each SRAM gate off the clock before the tree is built and hang it on the
 parent net of the nearest leaf after it, sized for its load, and the scan
 chains are stitched again in the order of the built tree before timing repair
-(``doc/flow.rst``, Clocking and Scan).
+(physical flow document, Clocking and Scan).
 
 Both orders were run through the slice's tree step (``make ... cts`` with the
 Makefile's settings, 6 threads) in a scratch work area, on one placed slice of

@@ -17,10 +17,11 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.62
 
 # clock tree
-# the tool's own choice was BUFx24 throughout, with its latest register at 390 ps at placement;
-# two sizes in clusters of 16 sinks within 15 um gave 369 ps, and edges fast enough for the
-# 60 ps limit at all but a few pins, whose leaf buffers the hook then upsizes
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -sink_clustering_size 16 -sink_clustering_max_diameter 15
+# the tree builder takes the listed buffer with the largest load limit for every level, so the
+# former list {BUFx12f BUFx16f} built BUFx16f throughout; BUFx12f alone gave 12% less clock
+# power for 3 to 6 ps more spread (run record "Slice: clock buffer list and cluster size").
+# clusters of 16 sinks bind before the 15 um diameter does
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx12f_ASAP7_75t_L} -sink_clustering_size 16 -sink_clustering_max_diameter 15
 # the earliest leaf and the latest SRAM clock pins are brought within the flip-flops' spread
 # after the tree (flow/clock.tcl, pme_clock_balance)
 export PME_CLOCK_BALANCE = 1
