@@ -42,8 +42,10 @@ export PRE_CTS_TCL = $(PME_ROOT)/flow/hooks/top_pre_cts.tcl
 # the slices' M6 pins get track patterns of their own before detailed routing
 export PRE_DETAIL_ROUTE_TCL = $(PME_ROOT)/flow/hooks/top_pre_detail_route.tcl
 
-# the functional constraints' 8 ps and 20 ps more
-export PME_SRAM_HOLD_UNCERTAINTY = 28
+# the functional constraints' 8 ps and the placement estimate's error at the SRAMs: on the
+# release 1.1 build the extracted clock at a context table came 9.7 ps later, against its
+# earliest launch, than the tree step estimated (make top-sram-arrivals), so 18 ps replaces 28
+export PME_SRAM_HOLD_UNCERTAINTY = 18
 export CTS_ARGS = -clk_nets apb_clk -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
 # repair
