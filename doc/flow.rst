@@ -306,12 +306,17 @@ after the flip-flops that drive its inputs, and its 50 ps hold time adds to
 that. The routed wires made this worse than the estimates that repair works
 from: with the flow's 15 ps hold margin, sign-off read 0.9 ps at the context
 table's data pins (run ``eco4``). At the top, repair after the tree therefore
-works to a hold uncertainty of 28 ps at the SRAM clock pins (the constraints'
-8 ps and 20 ps more), which the flow's later stages keep in their
-constraints. Sign-off reads the functional constraints as written. In the
-release run (run record ``release_1_0``) the top's worst hold was then
-+5.8 ps, between two flip-flops of a request buffer, and no SRAM path was
-among the worst.
+works to a larger hold uncertainty at the SRAM clock pins, which the flow's
+later stages keep in their constraints. Sign-off reads the functional
+constraints as written. The extra is the placement estimate's error at the
+SRAMs, read by ``make top-sram-arrivals`` at FF: for each SRAM clock pin, the
+extracted arrival's change from the tree step's estimate, less that of the
+earliest launch of the pin's worst hold paths. On the release 1.1 build
+(commit ``003cacf``) the error was 9.7 and 9.4 ps at the two context tables,
+0.9 ps at the match list and below zero at the report FIFO, so the
+uncertainty is 18 ps (8 ps and 9.7 ps, rounded up) in place of the 28 ps
+chosen in release 1.0. With the flow's 15 ps hold margin that leaves about
+15 ps at sign-off for the SRAMs' data pins.
 
 Balance of the slice's tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
