@@ -18,7 +18,8 @@ def classify(master, name):
         return "physical"
     if master.startswith("TIE"):
         return "ties"
-    if master.startswith("BUF"):
+    # the kit's hold buffers (HB1xp67 to HB4xp67) count with the other buffers
+    if master.startswith(("BUF", "HB")):
         bare = name.lstrip("\\")
         if bare.startswith("hold"):
             return "hold buffers"
