@@ -20,7 +20,8 @@ def classify(master, name):
         return "ties"
     # the kit's hold buffers (HB1xp67 to HB4xp67) count with the other buffers
     if master.startswith(("BUF", "HB")):
-        bare = name.lstrip("\\")
+        # repair inside a kept module names its buffer under that module's path
+        bare = name.lstrip("\\").rsplit("/", 1)[-1]
         if bare.startswith("hold"):
             return "hold buffers"
         if bare.startswith(("clkbuf", "clock_", "clkload", "clk_")):
