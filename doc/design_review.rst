@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the statement of work before design started, by
 reading and calculation: ordinary operation, limits, errors and mode changes,
 and the budgets. A second reading of the plan added the cases S1 to S5, and
-simulation of the RTL added L1. Each
+simulation of the RTL added L1. The SRAM clock gates of release 1.2 were reviewed
+in the same way and added G1 to G5. Each
 row gives the failing case, its severity, the fix or the reason for none, and
 the testbench run (``test=NAME`` of the top-level bench) or flow run that
 covers it. A finding stays open until that run exists and passes; the status
@@ -164,3 +165,43 @@ of each run is in the verification document and in ``runs/``.
        the full rate needs (at most one segment in four shorter than 8
        beats) and the lower rates.
      - run record ``rtl-workload-rate``; ``test=workload``
+   * - G1
+     - Each SRAM clock pin hung straight on its ICGx1 gate, which the tree
+       step's old handling left on its root net: 159 ps for one macro and
+       270 ps for a node bank's two at SS, over the gate's 46 fF load limit,
+       so insertion about 730 ps and skew about 306 ps.
+     - high
+     - The gate takes the place of the SRAM's own buffer: taken off the
+       clock before the tree, hung after it beside its pins on the parent
+       net of the nearest leaf, and sized for its load, with a ``BUFx12f``
+       for each pin where the largest gate misses 45 ps of edge.
+     - run records "Slice: SRAM gates in the tree and scan chains ordered
+       after it" and "Release 1.2 development run"
+   * - G2
+     - A gate's clock arrives about one buffer level before the flip-flops,
+       and the node banks' enable comes through the lanes' request logic
+       and the arbiter, which start the slice's worst paths.
+     - medium
+     - None needed: at placement the node bank gate's enable had 159 ps of
+       setup slack, and the routed slice's worst path is elsewhere.
+     - run record "Release 1.2 development run"
+   * - G3
+     - Idle power is not measured by any run.
+     - medium
+     - The workload's last 487 cycles, after CTRL.RUN is cleared, are the
+       idle window, measured by sign-off's power on that window.
+     - run record "Release 1.1: power by window, SRAM accesses and hold
+       buffers"
+   * - G4
+     - One gate for both ports of a register file clocks both pins in every
+       read or write cycle, about 2.7 mW a slice at full rate.
+     - low
+     - Each port of a register file has its own gate.
+     - ``make check-sram-clock``
+   * - G5
+     - ``scan_en`` opens the SRAM gates, so shift cycles write scan data into
+       the tables.
+     - low
+     - None: the clocks ran in shift before as well, and the tables are
+       loaded again after test.
+     - not covered
