@@ -5,14 +5,15 @@ PYTHON ?= python3
 export FLOW_HOME
 
 # the platform overwrites DONT_USE_CELLS, so it is given here; DFFHQx4 has no scan twin.
-# the platform bars every fractional-drive (xp) cell to ease congestion; the hold buffers
-# HB1xp67 to HB4xp67 are admitted, since they have two pins in four to seven sites and give
-# hold repair about twice a BUFx2's delay for their area
-DONT_USE_CELLS := *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
-	N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# the platform bars every fractional-drive (xp) cell to ease congestion, and with them the kit's
+# hold buffers; the tree step's hook frees those (PME_HOLD_BUFFERS) for its hold repair only,
+# since admitted everywhere they became port buffers and synthesis buffers too
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+HOLD_BUFFERS := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 
 ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) PME_ROOT=$(ROOT) 'DONT_USE_CELLS=$(DONT_USE_CELLS)'
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) PME_ROOT=$(ROOT) 'DONT_USE_CELLS=$(DONT_USE_CELLS)' \
+	'PME_HOLD_BUFFERS=$(HOLD_BUFFERS)'
 SLICE_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/pme_slice/config.mk WORK_HOME=$(ROOT)/build/pme_slice
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/pme_top/config.mk WORK_HOME=$(ROOT)/build/pme_top
 SLICE_RESULTS = build/pme_slice/results/asap7/pme_slice/base

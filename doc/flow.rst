@@ -37,11 +37,17 @@ gates from synthesis and repair (scan and the clock-gate wrappers place them
 by name), ``DFFHQx4``, which has no scan twin, and the platform's
 fractional-drive cells (names with ``xp`` or ``x1p``), which the platform
 bars to ease congestion. The kit's four hold buffers ``HB1xp67`` to
-``HB4xp67`` are admitted. They have two pins in four to seven sites, so they
-do not crowd the pins as the other fractional-drive cells do, and at FF
-``HB4xp67`` gives 28.6 ps for 0.102 um2 against 11.0 ps for 0.073 um2 of
-``BUFx2``. Hold repair picks its buffer by delay per area, so it now uses
-them and needs about half as many cells for a given miss.
+``HB4xp67`` are among those, and the tree step's hook frees them for its
+hold repair alone (``PME_HOLD_BUFFERS``). At FF ``HB4xp67`` gives 28.6 ps for
+0.102 um2 against 11.0 ps for 0.073 um2 of ``BUFx2``, and the repair picks
+its hold buffer by delay per area, so it takes ``HB4xp67``. They have two
+pins in four to seven sites, so they do not crowd the pins as the other
+fractional-drive cells do. In the development run of release 1.2 they were
+admitted for every step, and port buffering then took ``HB3xp67`` for 381
+of the slice's port buffers and synthesis put 393 ``HB4xp67`` on its own
+buffers, which slow those paths for no gain. Hold repair after global routing
+keeps the platform's list and uses ``BUFx2``, since it inserts few buffers
+(51 in the slice of that run).
 
 Stages
 ------

@@ -42,6 +42,9 @@ pme_scan_stitch $::env(RESULTS_DIR)/scan_chains.csv tree
 estimate_parasitics -placement
 repair_design_helper
 
+# the kit's hold buffers give about twice a BUFx2's delay for their area, and the repair picks
+# its hold buffer by that measure; the don't-use list bars them everywhere else
+unset_dont_use [get_lib_cells $::env(PME_HOLD_BUFFERS)]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
