@@ -46,6 +46,8 @@ pme_slice  clock tree     +1.9      0          +10.4     ..       ..    11,696  
 pme_slice  clock tree     +9.7      0          +13.5     ..       ..    11,467       slice_scan_order.rst
 pme_slice  1.1 rebuilt    +19.0     0          +6.2      0        0     7,345        release_1_1_power_hold.rst
 pme_top    1.1 rebuilt    +16.3     0          +7.8      0        0     5,193        release_1_1_power_hold.rst
+pme_slice  global route   +0.8      0          +15.0     0        ..    ..           release_1_2_development.rst
+pme_slice  sign-off       +6.1      0          +1.5      0        0     6,880        release_1_2_development.rst
 ========== ============== ========= ========== ========= ======== ===== ============ ==================================
 
 Slice areas are cells and macros (synthesis counts every flip-flop at the

@@ -66,6 +66,22 @@ Open, each within the specification's limits:
 
 ## Releases
 
+Release 1.2 is in progress and not signed off. It recovers power and area
+at the same targets: every SRAM clock is gated by its access, the scan
+chains are stitched again in the order of the built clock tree, hold repair
+uses the kit's hold buffers, the slice's tree is built from `BUFx12f`
+alone, and the top's hold uncertainty at its SRAM clock pins is derived
+from extracted arrivals (18 ps, 28 ps before). The run records
+`runs/release_1_1_power_hold.rst` (where release 1.1's power and hold
+buffers go) and `runs/release_1_2_development.rst` (the changes built once)
+give the figures so far. In that development run the slice gave 49.8 mW on
+the workload against 86.3 mW, and 923 hold buffers against 6,249, with setup
++6.1 ps and hold +1.5 ps at sign-off; every other check of the slice passed
+and only `record` failed, against release 1.1's figures. The top, flat
+timing and the power windows of the new design have not been signed off.
+No clean `make signoff` of release 1.2 has been run, and the table above
+stays release 1.1's.
+
 Release 1.1 was signed off from commit `7793926` under the release bars
 (`signoff run --release`, nothing open) at both levels: slice 29 checks, top
 30 checks, with the lock, goals and record checks among them. It ran on the
@@ -86,8 +102,14 @@ make signoff SIGNOFF_ARGS=--release
 make views        # the hand-off views of both levels, each read back
 ```
 
-`make signoff` took 152 minutes on 8 threads in the release 1.1 run and needs
-about 20 GB of memory in detailed routing.
+`make signoff` took 152 minutes on 8 threads in the release 1.1 run, on the
+machine of that run's record, whose cores, clock and memory the record does
+not give; the same run took 375 minutes with 8 threads on a 15-core 2.0 GHz
+machine with 47 GB, with the same figures. On a 15-core 2.45 GHz machine
+with 47 GB, `make final NUM_CORES=8` of release 1.1 took 153 minutes beside
+other runs (`runs/release_1_1_power_hold.rst`). Detailed routing needs about
+20 GB of memory, and a routing run was killed for memory there when three
+other runs shared the machine.
 
 ## Checks
 
@@ -98,7 +120,9 @@ input in `make ci`, `make signoff` or `make views-selftest`, are
 withdrawn `fakeram_256x128`), `scripts/check_floorplan.py` (utilization,
 channels, pin sides, macro orientation, routing layers),
 `scripts/check_slvt_share.py`, `scripts/reset_x_check.sh` (no control output
-unknown after reset), `scripts/scan_shift_check.py` (a shift through every
+unknown after reset), `make check-sram-clock` (every SRAM clock pin clocked
+in exactly its accessed cycles, a bound checker that the sign-off bench
+cannot hold, since its design check refuses `bind`), `scripts/scan_shift_check.py` (a shift through every
 chain of the routed netlists), `scripts/flat_timing.py` (both levels flat in
 `sta`, with insertion and skew), `scripts/ir_sum.py` (the two levels' drop on
 each rail), `make check-bumps` (the top's power sources are the floorplan's
