@@ -22,6 +22,11 @@ export PLACE_DENSITY = 0.62
 # power for 3 to 6 ps more spread (run record "Slice: clock buffer list and cluster size").
 # clusters of 16 sinks bind before the 15 um diameter does
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx12f_ASAP7_75t_L} -sink_clustering_size 16 -sink_clustering_max_diameter 15
+# the functional constraints' 8 ps and the placement estimate's error at the SRAMs: in the
+# development run of release 1.2 the staging buffer's extracted clock came 12.6 ps later, against
+# its earliest launch, than the tree step estimated, and sign-off read 1.5 ps of hold at a root
+# table's address (make top-sram-arrivals, run on the slice)
+export PME_SRAM_HOLD_UNCERTAINTY = 21
 # the earliest leaf and the latest SRAM clock pins are brought within the flip-flops' spread
 # after the tree (flow/clock.tcl, pme_clock_balance)
 export PME_CLOCK_BALANCE = 1
