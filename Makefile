@@ -154,22 +154,25 @@ top-eco: top-final
 top-timing:
 	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/report_timing.tcl PME_STAGE=$(STAGE) PME_STAGE_SDC=$(STAGE_SDC) RUN_LOG_NAME_STEM=timing_$(STAGE)
 
-# the clock arrivals at the top's SRAM clock pins against the earliest launch of their worst hold
-# paths, at FF, estimated at the tree step and extracted on the final database; the estimate's
-# error gives the SRAM pins' hold uncertainty in the top's repair (PME_SRAM_HOLD_UNCERTAINTY)
-SRAM_ARRIVALS = build/sram_arrivals
-ARRIVAL_ESTIMATE_DB ?= $(ROOT)/$(TOP_RESULTS)/4_cts.odb
-ARRIVAL_FINAL ?= $(ROOT)/$(TOP_ECO_RESULTS)/6_final
-.PHONY: top-sram-arrivals
+# the clock arrivals at each level's SRAM clock pins against the earliest launch of their worst
+# hold paths, at FF, estimated at the tree step and extracted on the final database; the estimate's
+# error gives the SRAM pins' hold uncertainty in that level's repair (PME_SRAM_HOLD_UNCERTAINTY)
+.PHONY: slice-sram-arrivals top-sram-arrivals
+# $(call sram_arrivals,FLOW,RESULTS,ECO_RESULTS,WORK)
+sram_arrivals = mkdir -p $(4) && \
+	$(1) run RUN_SCRIPT=$(ROOT)/scripts/sram_clock_arrivals.tcl CORNERS=fast \
+	  PME_ARRIVAL_DB=$(ROOT)/$(2)/4_cts.odb PME_ARRIVAL_SPEF= PME_ARRIVAL_OUT=$(ROOT)/$(4)/estimated.csv \
+	  RUN_LOG_NAME_STEM=sram_arrivals_estimated && \
+	$(1) run RUN_SCRIPT=$(ROOT)/scripts/sram_clock_arrivals.tcl CORNERS=fast \
+	  PME_ARRIVAL_DB=$(ROOT)/$(3)/6_final.odb PME_ARRIVAL_SPEF=$(ROOT)/$(3)/6_final.spef \
+	  PME_ARRIVAL_OUT=$(ROOT)/$(4)/extracted.csv RUN_LOG_NAME_STEM=sram_arrivals_extracted && \
+	$(PYTHON) scripts/sram_hold_uncertainty.py $(4)/estimated.csv $(4)/extracted.csv
+
+slice-sram-arrivals:
+	$(call sram_arrivals,$(SLICE_FLOW),$(SLICE_RESULTS),$(SLICE_ECO_RESULTS),build/sram_arrivals/slice)
+
 top-sram-arrivals:
-	mkdir -p $(SRAM_ARRIVALS)
-	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/sram_clock_arrivals.tcl CORNERS=fast \
-	  PME_ARRIVAL_DB=$(ARRIVAL_ESTIMATE_DB) PME_ARRIVAL_SPEF= PME_ARRIVAL_OUT=$(ROOT)/$(SRAM_ARRIVALS)/estimated.csv \
-	  RUN_LOG_NAME_STEM=sram_arrivals_estimated
-	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/sram_clock_arrivals.tcl CORNERS=fast \
-	  PME_ARRIVAL_DB=$(ARRIVAL_FINAL).odb PME_ARRIVAL_SPEF=$(ARRIVAL_FINAL).spef \
-	  PME_ARRIVAL_OUT=$(ROOT)/$(SRAM_ARRIVALS)/extracted.csv RUN_LOG_NAME_STEM=sram_arrivals_extracted
-	$(PYTHON) scripts/sram_hold_uncertainty.py $(SRAM_ARRIVALS)/estimated.csv $(SRAM_ARRIVALS)/extracted.csv
+	$(call sram_arrivals,$(TOP_FLOW),$(TOP_RESULTS),$(TOP_ECO_RESULTS),build/sram_arrivals/top)
 
 synth: slice-synth top-synth
 floorplan: slice-floorplan top-floorplan

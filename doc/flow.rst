@@ -322,7 +322,11 @@ earliest launch of the pin's worst hold paths. On the release 1.1 build
 0.9 ps at the match list and below zero at the report FIFO, so the
 uncertainty is 18 ps (8 ps and 9.7 ps, rounded up) in place of the 28 ps
 chosen in release 1.0. With the flow's 15 ps hold margin that leaves about
-15 ps at sign-off for the SRAMs' data pins.
+15 ps at sign-off for the SRAMs' data pins. The slice had no such margin
+until the development run of release 1.2, in which sign-off read 1.5 ps of
+hold at a root table's address pin and ``make slice-sram-arrivals`` gave up
+to 12.6 ps of error at the staging buffer, so the slice's repair now works
+to 21 ps at its SRAM clock pins.
 
 Balance of the slice's tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

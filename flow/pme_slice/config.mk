@@ -25,7 +25,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx12f_
 # the functional constraints' 8 ps and the placement estimate's error at the SRAMs: in the
 # development run of release 1.2 the staging buffer's extracted clock came 12.6 ps later, against
 # its earliest launch, than the tree step estimated, and sign-off read 1.5 ps of hold at a root
-# table's address (make top-sram-arrivals, run on the slice)
+# table's address (make slice-sram-arrivals)
 export PME_SRAM_HOLD_UNCERTAINTY = 21
 # the earliest leaf and the latest SRAM clock pins are brought within the flip-flops' spread
 # after the tree (flow/clock.tcl, pme_clock_balance)
