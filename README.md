@@ -41,8 +41,10 @@ Every figure below is from the clean run recorded in `runs/release_1_1.rst`
 
 ## Closed and open
 
-The RTL is frozen as `rtl/` stands, last changed in commit `0530218`, and
-the outline was fixed at RTL freeze (`runs/rtl_freeze.rst`).
+The RTL was frozen at commit `0530218` for release 1.1, and the outline
+was fixed at RTL freeze (`runs/rtl_freeze.rst`). Release 1.2 changes only
+the SRAM wrappers and their clock gates (commits `4a226a5` and `67df00a`),
+and the floorplan script now holds both outlines at their frozen widths.
 
 Closed in the release 1.1 run: both levels give `SIGNOFF PASS`, and every own
 check passes. The top's power grid (with its second M8 and M7 straps) and its
@@ -53,16 +55,27 @@ M5 straps at the row ends beside its macros, and its VSS drop fell from
 0.598% to 0.346%. Its tree is balanced after it is built, and the flat skew
 is 79.5 ps (86.6 ps in release 1.0), 20.5 ps under the 100 ps limit, with the
 slice's former outliers no longer at either end.
-`signoff/pending` is empty.
 
-Open, each within the specification's limits:
+Open in release 1.1, each within the specification's limits, and read in
+`runs/release_1_1_power_hold.rst`:
 
-- The top's setup (+16.3 ps) and the flat hold (+4.3 ps) are set by input
-  port paths (`rpt_tready`, `in_tdata[110]`) that were not read further.
-- The top's port registers lie up to 21.9 ps from their mean at SS (13.4 ps
-  in release 1.0, limit 50 ps); the cause was not read.
+- The top's setup (+16.3 ps) is set by `rpt_tready`, whose five hold buffers
+  (134 ps at SS) stand ahead of all of the port's 128 loads, and whose budget
+  is measured from a register's clock pin with 5% derates on both clock
+  paths.
+- The flat hold (+4.3 ps) at `in_tdata[110]` is about 15 ps smaller than in
+  the top's own sign-off, because flat the port budget counts from the
+  slices' registers, whose tree is about 15 ps earlier than the top's at FF.
+- The top's port registers lie up to 21.9 ps from their mean at SS, because
+  the leaf splits of the tree step left `skid_word[1]` alone on a buffer
+  46 um away (51 ps against 41 to 44 ps for ordinary leaves).
 - The DRC deck of `signoff run` ran on the windows that it drew, not on the
   whole die.
+
+Open for release 1.2 (`signoff/pending`): the records of both levels, which
+a clean run with `--record` replaces, and the idle-power target, which
+sign-off's figure cannot meet while the limits add an assumed 3 mW to every
+SRAM whatever it does (see Releases).
 
 ## Releases
 
