@@ -48,6 +48,8 @@ pme_slice  1.1 rebuilt    +19.0     0          +6.2      0        0     7,345   
 pme_top    1.1 rebuilt    +16.3     0          +7.8      0        0     5,193        release_1_1_power_hold.rst
 pme_slice  global route   +0.8      0          +15.0     0        ..    ..           release_1_2_development.rst
 pme_slice  sign-off       +6.1      0          +1.5      0        0     6,880        release_1_2_development.rst
+pme_top    clock tree     met       0          +15.0     ..       ..    ..           release_1_2_development.rst
+pme_top    global route   +16.8     0          +15.0     0        ..    ..           release_1_2_development.rst
 ========== ============== ========= ========== ========= ======== ===== ============ ==================================
 
 Slice areas are cells and macros (synthesis counts every flip-flop at the

@@ -121,6 +121,23 @@ the 11.3 mW that remain idle without it, 9.8 mW are the logic's clock,
 sequential and combinational power, from the flip-flops that no gate stops
 when the lanes are idle (slot table, hit queue, bank records, table port).
 
+Top
+---
+
+The top was built from the slice's views of this run. Its tree step moved
+the SRAM gates as in the slice, balanced the trunk (``FLW-0946``: the
+registers' mean arrival 520.9 ps against the slices' 519.0 ps), stitched its
+6,396 flip-flops again in the tree's order and repaired hold to the new 18 ps
+at its SRAM clock pins::
+
+    [INFO FLW-0924] scan: 6396 flip-flops taken off their chains, 59 buffers left without a load removed
+    [INFO RSZ-0046] Found 775 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 706 hold buffers.
+
+After global routing (no overflow) the repair found 74 setup and 339 hold
+misses, inserted 303 hold buffers and ended at +16.8 ps of setup. Release
+1.1's top inserted 4,387 and 1,149 hold buffers in the same two steps.
+
 What was not run or read
 ------------------------
 
