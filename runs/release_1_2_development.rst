@@ -74,7 +74,7 @@ static drop                        0.371%       0.280%
 cells                              54,800       49,537
 hold buffers                       6,249        923
 cell area                          7,344.6 um2  6,880.3 um2
-SLVT share                         10.2%        not read
+SLVT share                         10.2%        10.7%
 ================================== ============ =============
 
 Of the 923 hold buffers, 529 are the tree step's ``HB4xp67`` that kept their
@@ -141,9 +141,14 @@ misses, inserted 303 hold buffers and ended at +16.8 ps of setup. Release
 What was not run or read
 ------------------------
 
-The top, flat timing,
-the scan shift through the routed chains and the SLVT share were not
-measured in this run unless given below. The slice's hold of +1.5 ps leaves
+``scripts/scan_shift_check.py`` shifted through all 8 chains of this run's
+routed slice (976 or 977 flip-flops each, 7,809 in all) and passed, and
+``scripts/check_slvt_share.py`` read 5,298 of 49,537 cells SLVT (10.7%).
+
+The top's routing and sign-off, flat timing and the top's power windows were
+not run or read unless given above. The slice's hold of +1.5 ps leaves
 less than the 4 to 6 ps by which flat timing has read hold inside a slice
 worse than the slice alone, so the flat hold of the block may be below zero
-with these settings.
+with these settings. The slice's repair now works to 21 ps of hold
+uncertainty at its SRAM clock pins for that reason (physical flow document,
+Clocking), which no run has used yet.
