@@ -87,13 +87,13 @@ alone, and the top's hold uncertainty at its SRAM clock pins is derived
 from extracted arrivals (18 ps, 28 ps before). The run records
 `runs/release_1_1_power_hold.rst` (where release 1.1's power and hold
 buffers go) and `runs/release_1_2_development.rst` (the changes built once)
-give the figures so far. In that development run the slice gave 49.8 mW on
-the workload against 86.3 mW, and 923 hold buffers against 6,249, with setup
-+6.1 ps and hold +1.5 ps at sign-off; every other check of the slice passed
-and only `record` failed, against release 1.1's figures. The top, flat
-timing and the power windows of the new design have not been signed off.
-No clean `make signoff` of release 1.2 has been run, and the table above
-stays release 1.1's.
+give the figures so far. In that development run the slice drew 49.8 mW
+on the workload, 78.3 mW at full rate and 47.3 mW idle (86.3, 99.0 and
+85.8 mW in release 1.1), and held 923 hold buffers against 6,249. Its
+sign-off gave setup +6.1 ps and hold +1.5 ps, and every check passed but
+`record`, which compares with release 1.1's figures. The top was built but
+not signed off, and flat timing was not run. No clean `make signoff` of
+release 1.2 has been run, so the table above stays release 1.1's.
 
 Release 1.1 was signed off from commit `7793926` under the release bars
 (`signoff run --release`, nothing open) at both levels: slice 29 checks, top
