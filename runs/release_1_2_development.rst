@@ -137,6 +137,49 @@ at its SRAM clock pins::
 After global routing (no overflow) the repair found 74 setup and 339 hold
 misses, inserted 303 hold buffers and ended at +16.8 ps of setup. Release
 1.1's top inserted 4,387 and 1,149 hold buffers in the same two steps.
+Detailed routing ended with no violation, and the top's ECO stage changed no
+cell::
+
+    [INFO FLW-0980] eco after 0 slice pin buffer(s) and 0 SLVT swap(s): setup 6.9 ps, hold 7.2 ps, 0 slew, 0 load misses
+    [INFO FLW-0983] eco: 0 cell(s) new or changed, 0 net(s) routed again
+
+.. image:: pme_block_release_1_2_development.png
+   :width: 300
+
+The routed block of this run, drawn by ``scripts/layout_picture.py`` with
+``--block`` and this run's slice.
+
+The top was not signed off as a whole. Its power was read with
+``signoff run`` and ``--only power`` on the whole run and on the two windows,
+and ``scripts/power_windows.py`` took the top's own power from each and added
+four copies of the slice's figure in the same window (slice 0's, since the
+four slices agreed within 0.3% in release 1.1). Figures in mW at TT, with the
+limits' assumed 165 mW for the block's 52 SRAMs included.
+
+================ ============ ========== ============ ========== ============ ==========
+Figure           Whole, 1.1   Whole      Full, 1.1    Full       Idle, 1.1    Idle
+================ ============ ========== ============ ========== ============ ==========
+block            395.13       235.96     448.74       353.11     392.54       225.18
+top's own        49.98        36.66      52.26        40.09      49.66        35.93
+slice            86.28        49.82      99.04        78.25      85.77        47.31
+block, clock     25.70        22.36      44.39        38.93      23.22        20.15
+block, SRAMs     335.83       180.56     336.15       248.81     335.69       171.72
+================ ============ ========== ============ ========== ============ ==========
+
+The block's idle power is 63.8% of its full-rate power (87.5% in release
+1.1), and 32.0% without the assumed 165 mW (60.18 against 188.11 mW).
+
+=================================== ============ =============
+Cells (``scripts/cell_counts.py``)  Release 1.1  This run
+=================================== ============ =============
+slice                               54,800       49,537
+top                                 36,335       31,893
+block                               255,535      230,041
+hold buffers, slice                 6,249        923
+hold buffers, top                   5,536        1,009
+hold buffers, block                 30,532       4,701
+SLVT share, top                     2.2%         2.4%
+=================================== ============ =============
 
 What was not run or read
 ------------------------
@@ -145,8 +188,7 @@ What was not run or read
 routed slice (976 or 977 flip-flops each, 7,809 in all) and passed, and
 ``scripts/check_slvt_share.py`` read 5,298 of 49,537 cells SLVT (10.7%).
 
-The top's routing and sign-off, flat timing and the top's power windows were
-not run or read unless given above. The slice's hold of +1.5 ps leaves
+The top's whole sign-off and flat timing were not run unless given above. The slice's hold of +1.5 ps leaves
 less than the 4 to 6 ps by which flat timing has read hold inside a slice
 worse than the slice alone, so the flat hold of the block may be below zero
 with these settings. The slice's repair now works to 21 ps of hold

@@ -120,7 +120,8 @@ def main():
                         help="a sign-off output folder with its power check; LEVEL is u_slice0 to u_slice3 or top. "
                              "Default: the whole run in build/signoff/pme_slice and build/signoff/pme_top")
     arguments = parser.parse_args()
-    build = arguments.build.resolve()
+    # build may be a link to a cache folder, so the checkout is the parent of the path as given
+    build = arguments.build.absolute()
     checkout = build.parent
     runs = arguments.runs or [f"whole:u_slice0:{build / 'signoff' / 'pme_slice'}",
                               f"whole:top:{build / 'signoff' / 'pme_top'}"]
