@@ -50,6 +50,7 @@ pme_slice  global route   +0.8      0          +15.0     0        ..    ..      
 pme_slice  sign-off       +6.1      0          +1.5      0        0     6,880        release_1_2_development.rst
 pme_top    clock tree     met       0          +15.0     ..       ..    ..           release_1_2_development.rst
 pme_top    global route   +16.8     0          +15.0     0        ..    ..           release_1_2_development.rst
+pme_top    ECO            +6.9      0          +7.2      0        0     ..           release_1_2_development.rst
 ========== ============== ========= ========== ========= ======== ===== ============ ==================================
 
 Slice areas are cells and macros (synthesis counts every flip-flop at the

@@ -91,8 +91,10 @@ give the figures so far. In that development run the slice drew 49.8 mW
 on the workload, 78.3 mW at full rate and 47.3 mW idle (86.3, 99.0 and
 85.8 mW in release 1.1), and held 923 hold buffers against 6,249. Its
 sign-off gave setup +6.1 ps and hold +1.5 ps, and every check passed but
-`record`, which compares with release 1.1's figures. The top was built but
-not signed off, and flat timing was not run. No clean `make signoff` of
+`record`, which compares with release 1.1's figures. The top was routed with
+no violation and its power measured, but it was not signed off as a whole.
+The block drew 236.0 mW on the workload, 353.1 mW at full rate and 225.2 mW
+idle (395.1, 448.7 and 392.5 mW), with 4,701 hold buffers against 30,532. No clean `make signoff` of
 release 1.2 has been run, so the table above stays release 1.1's.
 
 Release 1.1 was signed off from commit `7793926` under the release bars
