@@ -188,7 +188,23 @@ What was not run or read
 routed slice (976 or 977 flip-flops each, 7,809 in all) and passed, and
 ``scripts/check_slvt_share.py`` read 5,298 of 49,537 cells SLVT (10.7%).
 
-The top's whole sign-off and flat timing were not run unless given above. The slice's hold of +1.5 ps leaves
+``make check-flat-timing`` on this run's two levels failed on skew at FF::
+
+    corner mode     setup     hold  core max  core min core skew   apb max   apb min  apb skew   time
+    slow func         8.9     37.4     587.4     424.6      94.3      90.4      72.2       5.4   130s
+    fast func           -      2.4     412.8     271.4     100.9      58.0      45.2       5.3   118s
+    error: fast func: core_clk skew 100.9 ps over 100
+
+Release 1.1 read 79.5 ps at SS and 69.2 ps at FF, with insertion 571.6 ps.
+The latest register is again the top's ``u_ingress.keep_entry[1][4]``, now
+at 587.4 ps (571.6 ps), and the earliest is a flip-flop of slice 0's hit
+queue at 424.6 ps. The slice's own spread grew from 55.0 to 60.8 ps at
+sign-off, about the 3 to 6 ps that the tree-step study gave the ``BUFx12f``
+tree, and the rest is the top's later registers. Neither was read further.
+The flat setup (+8.9 ps) and hold (+2.4 ps) are met, and the worst flat hold
+is the root table's address pin of the slice's own sign-off.
+
+The top's whole sign-off was not run. The slice's hold of +1.5 ps leaves
 less than the 4 to 6 ps by which flat timing has read hold inside a slice
 worse than the slice alone, so the flat hold of the block may be below zero
 with these settings. The slice's repair now works to 21 ps of hold

@@ -73,9 +73,9 @@ Open in release 1.1, each within the specification's limits, and read in
   whole die.
 
 Open for release 1.2 (`signoff/pending`): the records of both levels, which
-a clean run with `--record` replaces, and the idle-power target, which
-sign-off's figure cannot meet while the limits add an assumed 3 mW to every
-SRAM whatever it does (see Releases).
+a clean run with `--record` replaces, the flat skew of the development run,
+and the idle-power target, which sign-off's figure cannot meet while the
+limits add an assumed 3 mW to every SRAM whatever it does (see Releases).
 
 ## Releases
 
@@ -94,7 +94,9 @@ sign-off gave setup +6.1 ps and hold +1.5 ps, and every check passed but
 `record`, which compares with release 1.1's figures. The top was routed with
 no violation and its power measured, but it was not signed off as a whole.
 The block drew 236.0 mW on the workload, 353.1 mW at full rate and 225.2 mW
-idle (395.1, 448.7 and 392.5 mW), with 4,701 hold buffers against 30,532. No clean `make signoff` of
+idle (395.1, 448.7 and 392.5 mW), with 4,701 hold buffers against 30,532.
+Flat timing met setup and hold but read 100.9 ps of skew at FF, over the
+100 ps limit, and 94.3 ps at SS (79.5 ps in release 1.1). No clean `make signoff` of
 release 1.2 has been run, so the table above stays release 1.1's.
 
 Release 1.1 was signed off from commit `7793926` under the release bars
