@@ -221,8 +221,69 @@ proc pme_clock_attach_macros {} {
   set ::pme_detached_clock_pins {}
 }
 
-# a leaf already at the largest buffer gives the eastern half of its sinks to a twin on
-# the same input net, placed among them
+# A flip-flop far from the buffer that drives its clock is clocked late: the tree builder's
+# clusters at the top left one 155 um from its leaf, behind a long-wire buffer, the latest
+# register of the block by 20 ps. Each flip-flop further than limit um from its driver goes to
+# the nearest leaf of the same root, where that is within the limit and under half as far,
+# and buffers left without a load are removed.
+proc pme_clock_reattach_strays {limit} {
+  set block [ord::get_db_block]
+  set leaves [pme_clock_leaves]
+  set limit_dbu [expr {round($limit * [$block getDbUnitsPerMicron])}]
+  set moved 0
+  set emptied {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { continue }
+    set net [$iterm getNet]
+    set driver [pme_clock_driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { continue }
+    lassign [$inst getLocation] x y
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance <= $limit_dbu} { continue }
+    set root [[pme_clock_root_net $net] getName]
+    if {![dict exists $leaves $root]} { continue }
+    set best ""
+    set best_distance 0
+    foreach leaf [dict get $leaves $root] {
+      lassign $leaf leaf_net leaf_x leaf_y
+      if {$leaf_net eq $net} { continue }
+      set leaf_distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $leaf_distance < $best_distance} {
+        set best $leaf_net
+        set best_distance $leaf_distance
+      }
+    }
+    if {$best eq "" || $best_distance > $limit_dbu || 2 * $best_distance >= $distance} { continue }
+    $iterm disconnect
+    $iterm connect $best
+    lappend emptied $driver
+    incr moved
+    utl::info FLW 987 "clock: [$inst getName] moved from [$net getName] ([format %.1f [expr {$distance / double([$block getDbUnitsPerMicron])}]] um) to [$best getName] ([format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um)"
+  }
+  # buffers left without a load, upward from the drivers that lost a sink
+  set removed 0
+  while {[llength $emptied]} {
+    set emptied [lassign $emptied inst]
+    if {[lsearch -exact [$block getInsts] $inst] < 0} { continue }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} { continue }
+    set above [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    if {$above ne "NULL"} {
+      set driver [pme_clock_driver_of $above]
+      if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} { lappend emptied $driver }
+    }
+  }
+  utl::info FLW 988 "clock: $moved flip-flop(s) further than $limit um from their clock driver moved to a nearer leaf, $removed clock buffer(s) left without a load removed"
+}
+
+# a leaf already at the largest buffer gives half of its sinks to a twin on the same input
+# net, placed among them
 proc pme_clock_split_leaf {inst} {
   set block [ord::get_db_block]
   set net [[$inst findITerm Y] getNet]
@@ -234,7 +295,13 @@ proc pme_clock_split_leaf {inst} {
   }
   # a single sink has nothing to share; an SRAM's own buffer is one
   if {[llength $sinks] < 2} { return 0 }
-  set sinks [lsort -integer -index {0 0} $sinks]
+  # halved across the longer side of the sinks' box: halved by x alone, a leaf spread upright
+  # gave a twin 114 um from some of its sinks at the top, 37 ps later than the rest
+  set xs [lmap item $sinks {lindex $item 0 0}]
+  set ys [lmap item $sinks {lindex $item 0 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sinks [lsort -integer -index [list 0 $axis] $sinks]
   set moved [lrange $sinks [expr {[llength $sinks] / 2}] end]
   if {![llength $moved]} { return }
   set index [llength [lsearch -all -glob [lmap other [$block getInsts] {$other getName}] clock_leaf_split_*]]

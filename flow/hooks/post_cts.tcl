@@ -1,9 +1,13 @@
 source $::env(PME_ROOT)/flow/clock.tcl
 pme_clock_attach_macros
+# flip-flops more than 40 um from their leaf's buffer go to a nearer leaf (flow/clock.tcl),
+# before the leaves are sized and again after a split
+pme_clock_reattach_strays 40
 set_propagated_clock [all_clocks]
 # sign-off allows 60 ps of clock slew at the typical corner, about 66 ps at the slow one
 # once routed; the placement estimate read up to 20 ps less than the routed slice
 pme_clock_upsize_leaves 45
+pme_clock_reattach_strays 40
 pme_clock_size_sram_gates 45
 # the earliest leaf and the latest SRAMs brought within the flip-flops' spread (flow/clock.tcl);
 # the top's flip-flops are few and its trunk is balanced to the slices' views in its own step

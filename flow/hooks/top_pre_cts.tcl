@@ -25,8 +25,10 @@ foreach cell $::pme_trunk_cells {
 # only the nets below the branch are listed, so the trunk keeps its own buffers
 clock_tree_synthesis -clk_nets [pme_trunk_tree_nets $branch] -sink_clustering_enable -repair_clock_nets
 
-# the SRAM gates go on the register tree before the balance is measured
+# the SRAM gates go on the register tree before the balance is measured, and flip-flops that
+# the tree's clusters left far from their leaf go to a nearer one
 pme_clock_attach_macros
+pme_clock_reattach_strays 40
 
 # balance against the slices
 set_propagated_clock [all_clocks]
