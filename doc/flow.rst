@@ -304,7 +304,25 @@ After the tree, leaf buffers whose flip-flops see more than 45 ps of slew are
 upsized, or split in two once at ``BUFx24``. Only flip-flop clock
 pins count there: the SRAMs also count as registers, and in one top run the
 split moved an SRAM's only clock pin to a twin buffer that the legalizer put
-far away, 158 ps of wire after it, which left 2,107 hold misses.
+far away, 158 ps of wire after it, which left 2,107 hold misses. A split
+halves the leaf's sinks across the longer side of their box.
+
+The tree builder's clusters can leave a flip-flop far from its leaf. In the
+development run of release 1.2 the top's two latest registers were such:
+``u_ingress.keep_entry[1][4]`` was 155 um from its leaf, behind a buffer that
+the builder's long-wire repair added, at 587.4 ps at SS, and
+``u_apb_target.access_wdata[30]`` sat 114 um from a split's twin, which had
+halved its leaf by x alone, at 568.1 ps; every other register was at most
+567.4 ps. Flat skew was 94.3 ps at SS and 100.9 ps at FF, and about 74 ps
+without these two. After the SRAM gates are hung, and again after the leaf
+upsizing, each flip-flop more than 40 um from the buffer that drives its clock
+goes to the nearest leaf of the same root, where that is within 40 um and
+under half as far, and buffers left without a load are removed
+(``pme_clock_reattach_strays``, logged as ``FLW-0987`` and ``FLW-0988``). At
+the top this runs before the trunk is balanced. On that run's placed top the
+tree step then moved 7 flip-flops (the farthest from 166.9 um to 23.3 um),
+removed the long-wire buffer and needed no split; on its placed slice it
+moved none.
 
 An SRAM's gate hangs one level above the leaves, as the buffer of its own
 that stood there before did, so the SRAM can be clocked up to about 80 ps

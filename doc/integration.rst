@@ -327,10 +327,14 @@ Test
 ----
 
 The block is full scan with 40 chains, each from ``scan_in[i]`` to
-``scan_out[i]``. Chains are stitched by placement on the placed database of
-each level (variant ``base``), and the lengths below are those of that
-stitching. The top's chain 7 holds the ``apb_clk`` flip-flops, and no chain
-crosses between the two clocks.
+``scan_out[i]``. Chains are first stitched by placement on the placed
+database of each level (variant ``base``), which fixes each chain's clock and
+length. Since release 1.2 each chain is stitched again after the clock tree,
+in the tree's order, so that consecutive flip-flops mostly share a leaf; the
+chains keep their clocks, lengths and ports, and only the order of the
+flip-flops within a chain changes (see the Physical flow document, Scan). The
+top's chain 7 holds the ``apb_clk`` flip-flops, and no chain crosses between
+the two clocks.
 
 ================ ========= ====== ==========================================
 Chains           Clock     Length Flip-flops
