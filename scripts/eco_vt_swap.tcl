@@ -18,6 +18,8 @@ foreach corner {slow fast} {
 }
 set_propagated_clock [all_clocks]
 
+# margins in seconds, as worst_slack_cmd gives them; find_timing_paths takes the libraries' ps,
+# and given seconds it searched below zero only
 set setup_margin [expr {$::env(PME_ECO_SETUP) * 1e-12}]
 set hold_floor [expr {$::env(PME_ECO_HOLD) * 1e-12}]
 
@@ -52,7 +54,7 @@ set hold_before [sta::worst_slack_cmd min]
 set swapped {}
 for {set round 1} {$round <= 10} {incr round} {
   set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
-    -endpoint_path_count 1 -slack_max $setup_margin]
+    -endpoint_path_count 1 -slack_max [sta::time_sta_ui $setup_margin]]
   if {![llength $ends]} { break }
   set count 0
   foreach end $ends {
@@ -76,7 +78,7 @@ for {set round 1} {$round <= 10} {incr round} {
 set hold_limit [expr {min($hold_floor, $hold_before)}]
 for {set round 1} {$round <= 10} {incr round} {
   set ends [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
-    -endpoint_path_count 1 -slack_max $hold_limit]
+    -endpoint_path_count 1 -slack_max [sta::time_sta_ui $hold_limit]]
   if {![llength $ends]} { break }
   set count 0
   foreach end $ends {
