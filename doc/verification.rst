@@ -236,10 +236,11 @@ Known misses and open points
 Mutants that the ports cannot show
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The mutants below survive every run. Each changes only timing inside the
-block, a value that is overwritten before it is used, or an order that the
-interface leaves free, so no check at the ports can catch it in a zero-delay
-simulation.
+The mutants below survive every run of the bench. Each changes only timing
+inside the block, a value that is overwritten before it is used, or an order
+that the interface leaves free, so no check at the ports can catch it in a
+zero-delay simulation. The ``bind_any`` mutant is the exception, as the next
+section shows.
 
 =============================================== ==========================================
 Mutant                                          Reason
@@ -256,8 +257,8 @@ staging macro write clock inverted              the write lands half a cycle ear
 a context with an unfinished successor takes    the successor receives the end context at
 another ready segment (``pme_slot_table``,      the hand-over and is bound like a fresh
 ``bind_any``)                                   segment, so reports, contexts and counters
-                                                are the same, and only the order in which
-                                                one slice serves different flows changes
+                                                are the same, but passes are lost at each
+                                                switch (see Linked segments)
 no bypass into the head of a context request    a request waits one more cycle in the
 buffer (``pme_buffer``)                         top's buffer at the same throughput, and no
                                                 context latency is specified
@@ -267,6 +268,40 @@ slice of a table read loaded in the cycles      ``TBL_ADDR`` cannot change durin
 after the access starts instead of at its       and the slice answers three cycles later at
 start (``pme_table_access``, ``read_slice``)    the earliest, so the same slice is selected
 =============================================== ==========================================
+
+Linked segments
+~~~~~~~~~~~~~~~
+
+The ``bind_any`` mutant lowers throughput. Stuck in every lane's copy of the
+condition, it took the ``offroot`` run from 11.113 to 10.072 bytes a cycle
+and the ``chain`` run's ``CONFLICTS`` from 2415 to 2228, and neither run
+judges those figures. The bench's own ``workload`` case has 48 flows a
+slice, so a slice rarely holds a flow's next segment while it matches the
+one before. ``tests/cases/linked`` (written by ``python3 -m model.linked``)
+is the workload's traffic with 8 flows a slice and 16 segments of 8 beats
+each, which meets the full-rate conditions of the interface. The design
+passes it at 16.000 bytes a cycle, and the mutant above fails it at 15.927.
+It runs as ``+test=workload +cases=tests/cases/linked`` in an extra bench of
+each sign-off configuration, since a design description holds at most 12
+runs. An extra bench counts for coverage and mutants but not at a release.
+
+The sign-off command draws the mutant in one gate of the synthesized
+condition only, and that mutant survives the linked case too (run with
+``signoff run signoff/pme_slice.toml --only lock,design,mutants`` on commit
+``ddbddc1``), so it stays a survivor. Stimulus that holds the favored lane
+busy while the other lane waits for a linked successor would be needed, and
+none was written. The ``bank_read`` and ``s3_valid`` mutants were simulated
+with the sign-off bench's runs at seeds 1 to 20 of ``segments``, ``onebyte``,
+``credits`` and ``resets``, with a copy of the unmutated register beside the
+mutated one. The two differed only in cycles whose values no lane read
+(``bank_read``) or inside reset (``s3_valid``).
+
+The same probe built three cases with 21 to 30% one-beat segments that meet
+the interface's limit of one short segment in four over the whole run. The
+unmutated design reached only 15.11 to 15.60 bytes a cycle on them. Whether
+the short segments fell closer together inside the measurement window was
+not examined, so this stands as an open question about the full-rate
+conditions rather than a failure.
 
 Four-state reset check
 ----------------------

@@ -125,3 +125,11 @@ model = ["sim/fakeram7_2048x39.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]
+
+# the workload's traffic with each flow's segments following each other in its slice, written by
+# python3 -m model.linked; a slice that binds a waiting successor as a fresh segment misses the full
+# rate there, and no case of the bench's own shows it
+[[extra_bench]]
+top = "pme_tb"
+files = ["rtl/pme_apb_bridge.sv", "rtl/pme_apb_target.sv", "rtl/pme_buffer.sv", "rtl/pme_context_ram.sv", "rtl/pme_context_table.sv", "rtl/pme_counters.sv", "rtl/pme_distributor.sv", "rtl/pme_expander.sv", "rtl/pme_ingress_buffer.sv", "rtl/pme_match_ram.sv", "rtl/pme_register_block.sv", "rtl/pme_report_buffer.sv", "rtl/pme_report_fifo.sv", "rtl/pme_report_ram.sv", "rtl/pme_reset_sync.sv", "rtl/pme_round_robin.sv", "rtl/pme_slice_stage.sv", "rtl/pme_startup.sv", "rtl/pme_sync.sv", "rtl/pme_table_access.sv", "rtl/pme_top.sv", "tb/pme_tb_pkg.sv", "tb/pme_tb.sv"]
+plusargs = ["+test=workload +cases=tests/cases/linked"]
