@@ -618,7 +618,12 @@ its own cell, in up to ten rounds. The flavors share footprint, pins and
 metal, so no wire changes. Swaps on fast-corner hold paths that end under
 8 ps, or under the hold slack before the ECO if that is less, are taken back,
 and the stage fails if setup stays under the margin or hold ends under that
-floor. The swapped cells are listed in ``eco_swaps.csv`` beside the result,
+floor. Until release 1.2 the search for those paths was given its margins in
+seconds, where it takes the libraries' picoseconds, so it found only paths
+under zero. In the first clean run of release 1.2 the stage then stopped at
++0.3 ps after one round (``FLW-0962``). With the margins in picoseconds the
+same routed slice went from -11.7 to +41.1 ps in one round of 25 swaps, with
+hold at 12.2 ps. The swapped cells are listed in ``eco_swaps.csv`` beside the result,
 which the flow's report and GDS steps then take as a variant of their own
 (``eco``). The slice's views, its sign-off, the top's GDS and the own checks
 all use that variant.
