@@ -145,10 +145,13 @@ top-final: top-route
 # the routed top's last slew and load misses with the extracted parasitics, mended in the
 # variant eco by resizing, buffering and SLVT swaps (scripts/eco_top.tcl); extraction and GDS
 TOP_ECO_MARGIN ?= 10
+# hold that paths from the slices' outputs keep through the slices' views (scripts/eco_top.tcl)
+TOP_ECO_SLICE_HOLD_PS ?= 20
 top-eco: top-final
 	mkdir -p $(foreach kind,results logs reports objects,build/pme_top/$(kind)/asap7/pme_top/eco)
 	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/scripts/eco_top.tcl 'CORNERS=slow fast' \
-	  PME_ECO_SOURCE=$(ROOT)/$(TOP_RESULTS) PME_ECO_MARGIN=$(TOP_ECO_MARGIN) RUN_LOG_NAME_STEM=eco
+	  PME_ECO_SOURCE=$(ROOT)/$(TOP_RESULTS) PME_ECO_MARGIN=$(TOP_ECO_MARGIN) \
+	  PME_ECO_SLICE_HOLD=$(TOP_ECO_SLICE_HOLD_PS) RUN_LOG_NAME_STEM=eco
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
 top-timing:

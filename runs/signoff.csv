@@ -6,18 +6,18 @@ pme_slice,bench_offroot_bytes_per_cycle,11.113
 pme_slice,bench_offroot_bytes_per_cycle_window_end_ns,52832
 pme_slice,bench_offroot_bytes_per_cycle_window_start_ns,50491
 pme_slice,bench_step_loop_cycles,4
-pme_slice,cell_area_um2,7344.6
+pme_slice,cell_area_um2,6983.59
 pme_slice,core_area_um2,21204.7
 pme_slice,die_area_um2,21651.9
 pme_slice,excepted_endpoints,0
 pme_slice,exceptions,4
-pme_slice,hold_slack_ns,0.006246
+pme_slice,hold_slack_ns,0.006632
 pme_slice,period_ns,1
-pme_slice,power_mw,86.2783
-pme_slice,setup_slack_ns,0.019007
-pme_slice,synth_cells,49278
-pme_slice,timed_endpoints,32938
-pme_slice,wire_length_um,324466
+pme_slice,power_mw,49.9054
+pme_slice,setup_slack_ns,0.041102
+pme_slice,synth_cells,49327
+pme_slice,timed_endpoints,32958
+pme_slice,wire_length_um,330813
 pme_top,bench_bytes_per_cycle,16
 pme_top,bench_bytes_per_cycle_window_end_ns,43153
 pme_top,bench_bytes_per_cycle_window_start_ns,39490

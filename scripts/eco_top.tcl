@@ -90,6 +90,45 @@ foreach name [pme_eco_slew_pins] {
   incr buffers
 }
 
+# hold at the slices' outputs
+# flat timing read 13 ps less hold on a path from a slice's output into the top's stage
+# register than the slice's views give here (+11.4 ps here, -1.6 ps flat at
+# g_stage[1].u_stage.top_ctx_req_tag[0] in the first clean run of release 1.2), so each
+# endpoint of such paths under PME_ECO_SLICE_HOLD ps gets a hold buffer beside its pin,
+# where its setup can afford it
+set hold_buffers 0
+set slice_outputs [get_pins -of_objects [get_cells -filter "ref_name == pme_slice" *] -filter "direction == output"]
+set slice_hold [expr {$::env(PME_ECO_SLICE_HOLD) * 1e-12}]
+set hold_ends [find_timing_paths -path_delay min -from $slice_outputs -scenes fast -group_path_count 10000 \
+  -endpoint_path_count 1 -slack_max [sta::time_sta_ui $slice_hold]]
+# the path ends do not outlive an edit of the netlist
+set hold_pins [lmap end $hold_ends {list [get_full_name [get_property $end endpoint]] [get_property $end slack]}]
+foreach item $hold_pins {
+  lassign $item pin_name hold
+  set pin [get_pins $pin_name]
+  set setup_path [find_timing_paths -path_delay max -to $pin -scenes slow]
+  set setup [get_property $setup_path slack]
+  if {$setup eq "" || [sta::time_ui_sta $setup] < 60e-12} {
+    utl::warn FLW 968 "eco: no hold buffer at $pin_name, setup [format %.1f $setup] ps"
+    continue
+  }
+  # built in the database: insert_buffer with a single load pin crashed here
+  set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
+  lassign [$iterm getAvgXY] found px py
+  set old_net [$iterm getNet]
+  set buffer [odb::dbInst_create $block [odb::dbDatabase_findMaster [ord::get_db] HB1xp67_ASAP7_75t_L] \
+    slice_hold_buffer$hold_buffers]
+  set new_net [odb::dbNet_create $block slice_hold_net$hold_buffers]
+  $iterm disconnect
+  $iterm connect $new_net
+  [$buffer findITerm A] connect $old_net
+  [$buffer findITerm Y] connect $new_net
+  $buffer setLocation $px $py
+  utl::info FLW 969 "eco: hold buffer at $pin_name, hold [format %.1f $hold] ps, setup [format %.1f $setup] ps"
+  incr hold_buffers
+}
+pme_eco_state "after $hold_buffers hold buffer(s) at slice outputs"
+
 # faster flavor
 # the SLVT cell drives harder on the same footprint and pins
 set swaps 0
