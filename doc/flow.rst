@@ -628,6 +628,17 @@ which the flow's report and GDS steps then take as a variant of their own
 (``eco``). The slice's views, its sign-off, the top's GDS and the own checks
 all use that variant.
 
+The top's ECO stage (``make top-eco``, ``scripts/eco_top.tcl``) also puts a
+hold buffer (``HB1xp67``) beside the pin of each endpoint of a path from a
+slice's output that keeps less than 20 ps of hold at FF through the slice's
+views (``TOP_ECO_SLICE_HOLD_PS``), where the endpoint's setup keeps 60 ps.
+Flat timing read 13 ps less hold than the views on such a path in the first
+clean run of release 1.2 (``top_ctx_req_tag[0]`` of slice 1's stage: +11.4 ps
+through the views, -1.6 ps flat). The buffers are built in the database,
+since ``insert_buffer`` with a single load pin crashed, and each is logged
+(``FLW-0969``). In the release 1.2 run the step added six, and flat hold on
+those paths was then no longer among the worst.
+
 The flow's repair judges the long top nets by global-route estimates, and the
 extraction reads more. The ingress stage's drivers of ``slice_seg_data`` reach
 the same pin of all four slices over about 310 um, and ``seg_data[113]`` read

@@ -216,7 +216,7 @@ has a separate tree. The two clocks have no phase relation, and the chip need
 not balance one against the other.
 
 The insertion delays come from the flat timing of both levels of the release
-1.1 run (run record ``release_1_1``) with their extracted parasitics
+1.2 run (run record ``release_1_2``) with their extracted parasitics
 (``scripts/flat_timing.py``). They carry the 5% early and late derates. The
 latest register is read at its late arrival, the earliest at its early
 arrival, and the skew compares arrivals of one side. The port registers' mean
@@ -227,44 +227,44 @@ the power corner.
 =================================== ========== ========= ========== ===========
 ``core_clk``, after the pin         SS         TT        FF         Source
 =================================== ========== ========= ========== ===========
-latest register                     571.6 ps   not timed 391.7 ps   flat timing
-earliest register                   424.7 ps   not timed 280.2 ps   flat timing
-skew                                79.5 ps    not timed 69.2 ps    flat timing
-mean at port registers (estimate)   491.9 ps   392.6 ps  336.8 ps   sign-off
-port registers about the mean       21.9 ps    20.4 ps   19.7 ps    sign-off
+latest register                     583.5 ps   not timed 419.7 ps   flat timing
+earliest register                   438.3 ps   not timed 284.8 ps   flat timing
+skew                                71.0 ps    not timed 91.6 ps    flat timing
+mean at port registers (estimate)   504.1 ps   406.3 ps  351.8 ps   sign-off
+port registers about the mean       33.9 ps    34.1 ps   38.1 ps    sign-off
 =================================== ========== ========= ========== ===========
 
 =================================== ========== ========= ========== ===========
 ``apb_clk``, after the pin          SS         TT        FF         Source
 =================================== ========== ========= ========== ===========
-latest register                     86.2 ps    not timed 55.1 ps    flat timing
-earliest register                   68.9 ps    not timed 42.7 ps    flat timing
-skew                                5.2 ps     not timed 5.2 ps     flat timing
-mean at port registers              77.0 ps    58.9 ps   48.4 ps    sign-off
-port registers about the mean       2.5 ps     2.5 ps    2.5 ps     sign-off
+latest register                     86.2 ps    not timed 55.4 ps    flat timing
+earliest register                   67.6 ps    not timed 41.9 ps    flat timing
+skew                                6.7 ps     not timed 6.4 ps     flat timing
+mean at port registers              76.8 ps    58.9 ps   48.6 ps    sign-off
+port registers about the mean       3.2 ps     3.1 ps    3.1 ps     sign-off
 =================================== ========== ========= ========== ===========
 
-The latest ``core_clk`` register is a flip-flop at both corners (a lane
-register of slice 1 at SS, a flip-flop of the top's register block
-``u_registers`` at FF). In
-the release 1.0 run it was an SRAM clock pin at both corners, 585.5 ps at SS. Flat timing runs no TT corner, and at TT only the
-sign-off figures exist. The limits are 595 ps of insertion and 100 ps of skew
-at SS, and the port registers must lie within 50 ps of the mean.
+The latest ``core_clk`` register is a flip-flop of the top's report FIFO
+(``read_pointer[0]``) at both corners, and the earliest a flip-flop of slice
+0. In the release 1.0 run the latest was an SRAM clock pin at both corners,
+585.5 ps at SS. Flat timing runs no TT corner, and at TT only the sign-off
+figures exist. The limits are 595 ps of insertion and 100 ps of skew at SS,
+and the port registers must lie within 50 ps of the mean.
 
 For the chip's tree the block is one sink at the ``core_clk`` pin, with its
-registers 425 to 572 ps behind it at SS and 280 to 392 ps at FF. At these
-arrivals the block's paths close in the release 1.1 run (run record
-``release_1_1``) as given below. The worst setup path at SS starts at the
-``rpt_tready`` port in both analyses. The flat hold path runs from the
-``in_tdata[110]`` port into the ingress buffer, between no SRAMs. The
-worst hold path in the top's sign-off runs between two flip-flops of a
-flow-context request buffer.
+registers 438 to 584 ps behind it at SS and 285 to 420 ps at FF. At these
+arrivals the block's paths close in the release 1.2 run (run record
+``release_1_2``) as given below. The worst setup path at SS runs from the
+``in_tkeep[1]`` port to the ingress buffer's ready flag in both analyses.
+The flat hold path runs from the ``in_tid[3]`` port into the ingress
+buffer, and the worst hold path in the top's sign-off from the
+``apb_pwdata[14]`` port into the APB bridge.
 
 =============================== ================== ==================
 Analysis                        Setup slack, SS    Hold slack, FF
 =============================== ================== ==================
-flat timing across both levels  +10.5 ps           +4.3 ps
-sign-off of the top             +16.3 ps           +7.8 ps
+flat timing across both levels  +2.9 ps            +0.1 ps
+sign-off of the top             +1.2 ps            +5.1 ps
 =============================== ================== ==================
 
 The arrivals assume a ``BUFx4_ASAP7_75t_L`` at the pin, as in Port budgets.
@@ -358,8 +358,8 @@ resets inactive (high), and drive both clocks at 5.0 ns (200 MHz).
 each way, as in Port budgets. A full load of the longest chain takes 977
 cycles, or 4.9 us at 200 MHz.
 
-A shift through all 40 chains of the netlists of the release 1.1 run (run
-record ``release_1_1``) passes in simulation (``scripts/scan_shift_check.py``,
+A shift through all 40 chains of the netlists of the release 1.2 run (run
+record ``release_1_2``) passes in simulation (``scripts/scan_shift_check.py``,
 2,139 shift cycles). Capture is not constrained as a mode, and no test
 patterns have been generated.
 

@@ -51,6 +51,10 @@ pme_slice  sign-off       +6.1      0          +1.5      0        0     6,880   
 pme_top    clock tree     met       0          +15.0     ..       ..    ..           release_1_2_development.rst
 pme_top    global route   +16.8     0          +15.0     0        ..    ..           release_1_2_development.rst
 pme_top    ECO            +6.9      0          +7.2      0        0     ..           release_1_2_development.rst
+pme_slice  ECO stopped    -11.7     ..         +13.3     0        0     ..           release_1_2.rst
+pme_slice  release 1.2    +41.1     0          +6.6      0        0     6,984        release_1_2.rst
+pme_top    global route   +27.9     0          +14.3     0        ..    ..           release_1_2.rst
+pme_top    release 1.2    +1.2      0          +5.1      0        0     4,977        release_1_2.rst
 ========== ============== ========= ========== ========= ======== ===== ============ ==================================
 
 Slice areas are cells and macros (synthesis counts every flip-flop at the
