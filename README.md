@@ -7,104 +7,93 @@ occurrence with its flow and end offset. Four identical match slices
 (`pme_slice`, hardened once and placed four times) sit under a top level
 (`pme_top`) in ASAP7, with 52 SRAM macros in all.
 
-<img src="runs/pme_block_release_1_1.png" alt="Routed block" width="240">
+<img src="runs/pme_block_release_1_2.png" alt="Routed block" width="240">
 
-The routed block of the release 1.1 run (280 by 421 um): the top's strip on the
+The routed block of the release 1.2 run (280 by 421 um): the top's strip on the
 west with the flow-context tables, the match list and the report FIFO, and the
 four slices east of it with their own cells and macros, slices 1 and 3
 mirrored.
 
 ## Targets
 
-Every figure below is from the clean run recorded in `runs/release_1_1.rst`
-(a fresh clone of commit `d8d1df1` and an empty `build/`,
-`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`, one invocation of
-152 minutes), called "release 1.1 run" in the table. Figures of
-`signoff run` are the command's own.
+Every figure below is from the release 1.2 run recorded in
+`runs/release_1_2.rst`: a fresh clone of commit `ddbddc1` with an empty
+`build/` and `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`, stopped after
+the slice's sign-off, and on the same build the top's ECO stage of commit
+`e96efda`, the top's sign-off with `--record` and the own checks. Figures of
+`signoff run` are the command's own. The SRAMs' power in every power figure
+is the kit views' estimate plus the limits' assumed power for each SRAM.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bytes per cycle, no contention | at least 16.0 | 16.000 | bench `test=workload`, sign-off of the release 1.1 run |
+| Bytes per cycle, no contention | at least 16.0 | 16.000 | bench `test=workload`, sign-off of the release 1.2 run |
 | Bytes per cycle, 95% off-root steps | stated only | 11.1 | bench `test=offroot` |
 | Step loop | at most 4 cycles | 4 | bench `test=steploop` |
-| core_clk 1.0 GHz, slice | setup and hold at least 0, every mode and corner | setup +19.0 ps (SS), hold +6.2 ps (FF) | release 1.1 run |
-| core_clk 1.0 GHz, top | setup and hold at least 0, every mode and corner | setup +16.3 ps (SS), hold +7.8 ps (FF) through the slice's views; flat across both levels setup +10.5 ps, hold +4.3 ps | release 1.1 run |
-| Whole sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS under the release bars, slice 29 checks, top 30 checks | release 1.1 run, commit `7793926` |
-| Clock insertion and skew, flat | 595 ps, 100 ps | 571.6 ps and 79.5 ps at SS, 391.7 ps and 69.2 ps at FF (`scripts/flat_timing.py`) | release 1.1 run |
-| Static IR drop | 3% a rail over both levels (0.6% slice, 2.4% top) | slice 0.371% VDD, 0.346% VSS; top 1.045% VDD, 2.172% VSS; sums 1.415% and 2.517% | release 1.1 run |
-| Slew and load | sign-off limits | no pin over, worst 0.3104 ns against 0.32 ns at the top | release 1.1 run |
-| SLVT share | at most 25% of cells | 10.2% slice, 2.2% top (`scripts/check_slvt_share.py`) | release 1.1 run |
-| Outline | about 1.5:1, fixed at RTL freeze | 280.152 by 420.66 um (117,849 um2), slice 211.032 by 102.60 um (21,652 um2) | release 1.1 run |
+| core_clk 1.0 GHz, slice | setup and hold at least 0, every mode and corner | setup +41.1 ps (SS), hold +6.6 ps | release 1.2 run |
+| core_clk 1.0 GHz, top | setup and hold at least 0, every mode and corner | setup +1.2 ps (SS), hold +5.1 ps (FF) through the slice's views; flat across both levels setup +2.9 ps, hold +0.1 ps | release 1.2 run |
+| Whole sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS under the release bars, slice 29 checks, top 30 checks | release 1.2 run, commits `e96efda` (slice) and `01cf117` (top) |
+| Clock insertion and skew, flat | 595 ps, 100 ps | 583.5 ps and 71.0 ps at SS, 419.7 ps and 91.6 ps at FF (`scripts/flat_timing.py`) | release 1.2 run |
+| Static IR drop | 3% a rail over both levels (0.6% slice, 2.4% top) | slice 0.242% VDD, 0.250% VSS; top 0.911% VDD, 1.256% VSS; sums 1.154% and 1.506% | release 1.2 run |
+| Slew and load | sign-off limits | no pin over, worst 0.3029 ns against 0.32 ns at the top | release 1.2 run |
+| SLVT share | at most 25% of cells | 12.3% slice, 2.3% top (`scripts/check_slvt_share.py`) | release 1.2 run |
+| Outline | about 1.5:1, fixed at RTL freeze | 280.152 by 420.66 um (117,849 um2), slice 211.032 by 102.60 um (21,652 um2) | release 1.2 run |
 | Starting utilization | 52% slice, 50% top | 51.3%, 49.9% | `runs/slice_outline.rst`, `runs/top_outline.rst` |
-| Power on the workload | stated only | 395.1 mW (an estimate, the SRAMs' power is assumed) | release 1.1 run |
-| Cells | about 49,000 a slice and 30,000 at the top at synthesis (the first estimate of 110,000 for the block was too low with `LANES` at 2, `runs/lanes-choice.rst`) | 49,278 and 30,180 at synthesis; 54,800 and 36,335 routed, 255,535 for the block (`make cell-counts`) | release 1.1 run |
+| Power on the workload | stated only | 236.3 mW (395.1 mW in release 1.1) | release 1.2 run |
+| Power at full rate | release 1.1's at most (448.7 mW) | 354.3 mW | release 1.2 run, `runs/release_1_2.rst` |
+| Idle power | at most 25% of full rate | 225.5 mW, 63.6% (not met, see Closed and open) | release 1.2 run |
+| Hold-repair cells | at most 13,000 in the block | 8,081 (30,532 in release 1.1, `make cell-counts`) | release 1.2 run |
+| Cells | about 49,000 a slice and 30,000 at the top at synthesis (the first estimate of 110,000 for the block was too low with `LANES` at 2, `runs/lanes-choice.rst`) | 49,327 and 30,071 at synthesis; 49,994 and 33,113 routed, 233,089 for the block (`make cell-counts`) | release 1.2 run |
 
 ## Closed and open
 
 The RTL was frozen at commit `0530218` for release 1.1, and the outline
 was fixed at RTL freeze (`runs/rtl_freeze.rst`). Release 1.2 changes only
 the SRAM wrappers and their clock gates (commits `4a226a5` and `67df00a`),
-and the floorplan script now holds both outlines at their frozen widths.
+and the floorplan script holds both outlines at their frozen widths.
 
-Closed in the release 1.1 run: both levels give `SIGNOFF PASS`, and every own
-check passes. The top's power grid (with its second M8 and M7 straps) and its
-clock structure (with the pair buffers between the slices' clock pins) are
-built in their own flow stages, and the routed top had no slew, load, drop or
-timing miss before its ECO stage, which changed no cell. The slice's grid has
-M5 straps at the row ends beside its macros, and its VSS drop fell from
-0.598% to 0.346%. Its tree is balanced after it is built, and the flat skew
-is 79.5 ps (86.6 ps in release 1.0), 20.5 ps under the 100 ps limit, with the
-slice's former outliers no longer at either end.
+Closed in release 1.2: every SRAM clock is gated by its access, and
+`make check-sram-clock` shows each of the 61 SRAM clock pins clocked in
+exactly its accessed cycles. The scan chains are stitched again in the order
+of the built tree, hold repair uses the kit's hold buffers at the tree step,
+and the block holds 8,081 hold buffers. Power at full rate fell from 448.7
+to 354.3 mW. Both levels give `SIGNOFF PASS` under the release bars, and
+every own check passes.
 
-Open in release 1.1, each within the specification's limits, and read in
-`runs/release_1_1_power_hold.rst`:
+Open, and listed in `signoff/pending`:
 
-- The top's setup (+16.3 ps) is set by `rpt_tready`, whose five hold buffers
-  (134 ps at SS) stand ahead of all of the port's 128 loads, and whose budget
-  is measured from a register's clock pin with 5% derates on both clock
-  paths.
-- The flat hold (+4.3 ps) at `in_tdata[110]` is about 15 ps smaller than in
-  the top's own sign-off, because flat the port budget counts from the
-  slices' registers, whose tree is about 15 ps earlier than the top's at FF.
-- The top's port registers lie up to 21.9 ps from their mean at SS, because
-  the leaf splits of the tree step left `skid_word[1]` alone on a buffer
-  46 um away (51 ps against 41 to 44 ps for ordinary leaves).
-- The DRC deck of `signoff run` ran on the windows that it drew, not on the
-  whole die.
+- The idle-power target is missed. The block's idle power is 63.6% of its
+  full-rate power by sign-off's figure, and 31.9% without the limits'
+  assumed 165 mW of SRAM power, which does not change with activity and
+  alone is 46.6% of the full-rate power. The rest is mostly flip-flops that
+  no gate stops, whose gating would change RTL that release 1.2 does not
+  name (`runs/release_1_2.rst`, Idle power).
 
-Open for release 1.2 (`signoff/pending`): the records of both levels, which
-a clean run with `--record` replaces, the flat skew of the development run,
-and the idle-power target, which sign-off's figure cannot meet while the
-limits add an assumed 3 mW to every SRAM whatever it does (see Releases).
+Also open, and within the specification's limits: the DRC deck of
+`signoff run` runs on the windows that it draws, not on the whole die.
+
+Margins given away, each still at least zero: the top's setup (+1.2 ps,
++16.3 ps in release 1.1), flat setup (+2.9 ps) and flat hold (+0.1 ps) are
+all on input-port paths into the ingress buffer (`in_tkeep[1]`,
+`in_tid[3]`), and the slice's worst clock slew is 59.2 ps against a limit
+of 60 ps. None of these was read further. The sign-off bench runs at most
+12 cases, so the case of linked segments runs as an extra bench, which
+counts for mutants and coverage but not at a release; the sign-off
+command's own draw of the `bind_any` mutant survives it (`doc/verification.rst`).
 
 ## Releases
 
-Release 1.2 is in progress and not signed off. It recovers power and area
-at the same targets: every SRAM clock is gated by its access, the scan
-chains are stitched again in the order of the built clock tree, hold repair
-uses the kit's hold buffers, the slice's tree is built from `BUFx12f`
-alone, and the top's hold uncertainty at its SRAM clock pins is derived
-from extracted arrivals (18 ps, 28 ps before). The run records
-`runs/release_1_1_power_hold.rst` (where release 1.1's power and hold
-buffers go) and `runs/release_1_2_development.rst` (the changes built once)
-give the figures so far. In that development run the slice drew 49.8 mW
-on the workload, 78.3 mW at full rate and 47.3 mW idle (86.3, 99.0 and
-85.8 mW in release 1.1), and held 923 hold buffers against 6,249. Its
-sign-off gave setup +6.1 ps and hold +1.5 ps, and every check passed but
-`record`, which compares with release 1.1's figures. The top was routed with
-no violation and its power measured, but it was not signed off as a whole.
-The block drew 236.0 mW on the workload, 353.1 mW at full rate and 225.2 mW
-idle (395.1, 448.7 and 392.5 mW), with 4,701 hold buffers against 30,532.
-Flat timing met setup and hold but read 100.9 ps of skew at FF, over the
-100 ps limit, and 94.3 ps at SS (79.5 ps in release 1.1). No clean `make signoff` of
-release 1.2 has been run, so the table above stays release 1.1's.
+Release 1.2 was signed off under the release bars (`signoff run --release`,
+nothing open in the command's own checks) at both levels on the build of
+`runs/release_1_2.rst`: the slice on commit `e96efda` with 29 checks, the top
+on commit `01cf117` with 30 checks, with the lock, goals and record checks
+among them. The two commits differ only in the top's rows of
+`runs/signoff.csv`, and the build's flow inputs are those of `e96efda`. `make views` on the same build wrote
+every hand-off view and read each back. It recovers power and area at the
+targets of release 1.1, except the idle-power target above.
 
-Release 1.1 was signed off from commit `7793926` under the release bars
-(`signoff run --release`, nothing open) at both levels: slice 29 checks, top
-30 checks, with the lock, goals and record checks among them. It ran on the
-build of the clean run in `runs/release_1_1.rst`, whose flow inputs differ
-from that commit only in log message numbers. `make views` on the same
-commit and build wrote every hand-off view and read each back.
+Release 1.1 was signed off from commit `7793926` under the release bars at
+both levels (slice 29 checks, top 30 checks), on the build of the clean run
+in `runs/release_1_1.rst`, and stays reproducible from that commit.
 
 Release 1.0 was signed off from commit `6fbed74` on the build of the clean
 run in `runs/release_1_0.rst`.
@@ -119,14 +108,14 @@ make signoff SIGNOFF_ARGS=--release
 make views        # the hand-off views of both levels, each read back
 ```
 
-`make signoff` took 152 minutes on 8 threads in the release 1.1 run, on the
-machine of that run's record, whose cores, clock and memory the record does
-not give; the same run took 375 minutes with 8 threads on a 15-core 2.0 GHz
-machine with 47 GB, with the same figures. On a 15-core 2.45 GHz machine
-with 47 GB, `make final NUM_CORES=8` of release 1.1 took 153 minutes beside
-other runs (`runs/release_1_1_power_hold.rst`). Detailed routing needs about
-20 GB of memory, and a routing run was killed for memory there when three
-other runs shared the machine.
+`make signoff NUM_CORES=8` took 230 minutes in the release 1.2 run, counted
+without its stop, on a 15-core 2.45 GHz AMD EPYC machine with 47 GB, with
+other runs beside it for most of that time (`runs/release_1_2.rst`). Release 1.1's took
+152 minutes on 8 threads on the machine of its record, whose cores, clock
+and memory that record does not give, and 375 minutes with 8 threads on a
+15-core 2.0 GHz machine with 47 GB, with the same figures. Detailed routing
+needs about 20 GB of memory, and two routings at once were killed for
+memory on the 47 GB machine.
 
 ## Checks
 
