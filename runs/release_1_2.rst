@@ -33,8 +33,9 @@ Two flow faults found by this run
 ---------------------------------
 
 A first clean run, ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` in a
-fresh clone of commit ``4fb11af`` (the same flow without the fix below),
-started at 23:01 and stopped at 23:58 in the slice's ECO stage
+fresh clone of commit ``fc6ae77`` (the same flow without the fix below,
+moved on to ``4fb11af`` during synthesis, which changed only
+``signoff/pending``), started at 23:01 and stopped at 23:58 in the slice's ECO stage
 (``scripts/eco_vt_swap.tcl``)::
 
     [INFO FLW-0960] eco before: setup -11.7 ps (slow), hold 13.3 ps (fast)
@@ -53,8 +54,9 @@ The clean run above was started from that commit.
 
 The first clone was then carried on with the fix, as a scratch build. Its
 slice databases matched this run's at every stage (the flow's ``.odb``
-checksums and the final netlist), and it routed its top with no violation and an ECO that changed no cell (setup
-+17.8 ps, hold +5.2 ps through the slice's views). ``make check-flat-timing``
+checksums and the final netlist), and it routed its top with no violation
+and an ECO that changed no cell (setup +17.8 ps, hold +5.2 ps through the
+slice's views). ``make check-flat-timing``
 on it then failed::
 
     corner mode     setup     hold  core max  core min core skew   apb max   apb min  apb skew
