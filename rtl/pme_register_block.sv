@@ -46,6 +46,7 @@ module pme_register_block #(
 
   logic        idle;
   logic        cleared;
+  logic        clear_finished;
   logic        quiet;
   logic [3:0]  quiet_cycles;
   logic        table_waiting;
@@ -111,13 +112,17 @@ module pme_register_block #(
 
   assign table_blocked = !idle || clear_busy;
 
+  // the clear engine lowers clear_busy in the cycle that it raises clear_done, so the
+  // flag that STATUS and the RUN check read takes clear_done directly to leave no gap
+  assign clear_finished = cleared || clear_done;
+
   always_comb begin
     error = !known;
     if (access_write) begin
       if (access_strobe != 4'b1111 || is_id || is_config || is_status) begin
         error = 1'b1;
       end
-      if (is_ctrl && access_wdata[0] && (!cleared || clear_busy)) begin
+      if (is_ctrl && access_wdata[0] && (!clear_finished || clear_busy)) begin
         error = 1'b1;
       end
       if (is_command && access_wdata[0] && table_blocked) begin
@@ -143,7 +148,7 @@ module pme_register_block #(
       read_value = {31'd0, run};
     end
     if (is_status) begin
-      read_value = {27'd0, reports_pending, cleared, clear_busy, idle, ingress_open};
+      read_value = {27'd0, reports_pending, clear_finished, clear_busy, idle, ingress_open};
     end
     if (is_table_address) begin
       read_value = {5'd0, table_copy, 2'd0, table_slice, 1'b0, table_number, 3'd0, table_index};
