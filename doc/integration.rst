@@ -283,7 +283,7 @@ at any time relative to either clock.
 ============== ======== =======================================================
 Reset          Clock    Minimum low time
 ============== ======== =======================================================
-``core_rst_n`` core_clk 40 ns, and at least 3 ``apb_clk`` periods (30 ns at
+``core_rst_n`` core_clk 40 ns, and at least 4 ``apb_clk`` periods (40 ns at
                         100 MHz), whichever is longer
 ``apb_rst_n``  apb_clk  3 ``apb_clk`` periods
 ============== ======== =======================================================

@@ -9,29 +9,30 @@ The internal organization is in the specification.
 Clocks and resets
 -----------------
 
-============== ========== =====================================================
-Port           Frequency  Use
-============== ========== =====================================================
-``core_clk``   1.0 GHz    ingress, reports, matcher and every register
-``apb_clk``    100 MHz    APB4 interface only, no phase relation to core_clk
-``core_rst_n`` (async)    active low, core domain
-``apb_rst_n``  (async)    active low, APB domain
-============== ========== =====================================================
+============== =============== ===================================================
+Port           Frequency       Use
+============== =============== ===================================================
+``core_clk``   1.0 GHz         ingress, reports, matcher and every register
+``apb_clk``    at most 100 MHz APB4 interface only, no phase relation to core_clk
+``core_rst_n`` (async)         active low, core domain
+``apb_rst_n``  (async)         active low, APB domain
+============== =============== ===================================================
 
 Both resets may be asserted and released at any time relative to either clock.
 Each is passed through a two-flop synchronizer in its own domain on both edges,
 so its effect starts two to three cycles of its clock after the pin falls and
 ends two to three cycles after the pin rises. The clock of a domain must run
-while its reset is asserted.
+while its reset is asserted. ``apb_clk`` may stop between APB transfers, but
+not while ``core_rst_n`` is low.
 
 Minimum reset lengths:
 
 ============== ================================================================
 Reset          Minimum low time
 ============== ================================================================
-``core_rst_n`` 40 ns and at least 3 ``apb_clk`` periods (30 ns at 100 MHz),
-               whichever is longer; the first figure covers 40 ``core_clk``
-               cycles, which clear the slice reset retiming and every pipeline
+``core_rst_n`` 40 ns and at least 4 ``apb_clk`` periods (40 ns at 100 MHz),
+               whichever is longer. The 40 ns cover 40 ``core_clk`` cycles,
+               which clear the slice reset retiming and every pipeline.
 ``apb_rst_n``  3 ``apb_clk`` periods
 ============== ================================================================
 
@@ -54,7 +55,9 @@ Core reset alone:
 
 APB reset alone abandons the APB transfer in progress (no response is given).
 The matcher keeps running, and no register or table changes, except that a
-write whose request had already reached the core domain completes there.
+write whose request had already reached the core domain completes there. A
+transfer may start in the first ``apb_clk`` cycle after ``apb_rst_n`` rises,
+and it is answered once the synchronized reset has ended.
 
 Both resets together act as the core reset, and the APB side restarts when its
 own reset ends. The reset order does not matter.
@@ -134,8 +137,12 @@ Bits    Field
 Every occurrence of every pattern in a flow's stream is reported exactly once.
 Reports of one flow leave in increasing order of end offset, and reports with
 the same end offset leave in match-list order. Reports of different flows may
-interleave in any order. ``rpt_tready`` may stay low for any time: the block
-then stops taking ingress beats once its buffers are full, and loses nothing.
+interleave in any order.
+
+Report words leave the report FIFO through a skid buffer of one word and an
+output register that drives ``rpt_tdata``. ``rpt_tready`` may stay low for
+any time: the block then stops taking ingress beats once its buffers are
+full, and loses nothing.
 ``rpt_tvalid`` does not fall until the word is taken, except by core reset.
 
 A flow is assigned to the slice given by the XOR of the six two-bit groups of
@@ -183,18 +190,18 @@ Address Name         Type Fields
 0x004   CONFIG       RO   [3:0] slices (4), [7:4] lanes per slice, [15:8] staging
                           slots per slice (16), [27:16] flow contexts / 16 (256)
 0x008   CTRL         RW   [0] RUN, reset 0
-0x00C   STATUS       RO   [0] RUNNING (RUN set and ingress open), [1] IDLE, [2]
-                          CLEAR_BUSY, [3] CLEARED, [4] REPORTS_PENDING (report FIFO
-                          or report skid buffer not empty)
-0x010   CMD          WO   [0] CLEAR: write 1 to start a context clear; other bits
-                          ignored; reads as zero is not allowed (pslverr)
+0x00C   STATUS       RO   [0] RUNNING (ingress open), [1] IDLE, [2] CLEAR_BUSY,
+                          [3] CLEARED, [4] REPORTS_PENDING (report words not yet
+                          taken)
+0x010   CMD          WO   [0] CLEAR: write 1 to start a context clear
 0x020   TBL_ADDR     RW   [12:0] index, [18:16] table, [21:20] slice (reads of
                           slice tables), [26:24] copy (reads of class maps and root
                           tables); reset 0
 0x024   TBL_DATA     RW   one 32-bit word of the entry at ``TBL_ADDR``; each access
                           then adds 1 to the index field
 0x040   BEATS        RO   ingress beats accepted
-0x044   SEGMENTS     RO   segments admitted (zero-byte segments not counted)
+0x044   SEGMENTS     RO   segments finished (counted when a slice finishes
+                          matching the segment; zero-byte segments not counted)
 0x048   REPORTS      RO   report words sent
 0x04C   ERRORS       RO   ingress rule violations
 0x050   CONFLICTS    RO   bank conflicts (a lane lost arbitration), all slices
@@ -202,21 +209,23 @@ Address Name         Type Fields
 0x058   HIT_STALLS   RO   passes replayed because the hit queue had no room
 ======= ============ ==== ===========================================================
 
-Counters count up, wrap at 2^32 and are cleared by core reset or by any write
-to a counter address (the written value is ignored).
+Register bits outside the listed fields read as zero and are ignored on
+writes. Counters count up, wrap at 2^32 and are cleared by core reset or by
+any write to a counter address (the written value is ignored).
 
 ``STATUS.IDLE`` is set 16 cycles after ``CTRL.RUN`` is clear and no beat,
 segment, context request, hit or match-list walk is in progress anywhere in
 the block. Report words waiting in the report FIFO do not hold it low, and a
 clear does not lower it. ``STATUS.RUNNING`` is set while ingress is open: while
 ``CTRL.RUN`` is set, and after it is cleared until the open segment ends.
-``STATUS.REPORTS_PENDING`` also covers a word being written into the report
-FIFO. A write to ``CMD`` with bit 0 clear has no effect. ``TBL_ADDR`` may be
-written at any time, and its index advances only after a ``TBL_DATA`` access
-that ends without ``apb_pslverr``. A copy number beyond the slice's lanes
-reads as zero. Clearing ``CTRL.RUN``
-closes ingress at the next segment boundary: a segment whose first beat was
-accepted is taken to its end, and ``in_tready`` then stays low.
+``STATUS.REPORTS_PENDING`` is set while a report word is being written into
+the report FIFO, is held in that FIFO or its skid buffer, or waits on
+``rpt_tdata`` to be taken. A write to ``CMD`` with bit 0 clear has no
+effect. ``TBL_ADDR`` may be written at any time, and its index advances only
+after a ``TBL_DATA`` access that ends without ``apb_pslverr``. Clearing
+``CTRL.RUN`` closes ingress at the next segment boundary: a segment whose
+first beat was accepted is taken to its end, and ``in_tready`` then stays
+low.
 
 A context clear (``CMD.CLEAR``) writes the root context (state 0, no carried
 byte, offset 0) into all 4096 flow contexts. It takes 2,100 ``core_clk`` cycles
@@ -229,7 +238,8 @@ Tables
 A table is read and written one 32-bit word at a time through ``TBL_DATA``, at
 the index in ``TBL_ADDR``. Writes go to every copy of a table in every slice,
 so every slice holds the same pattern set. Reads of slice tables come from the
-slice and copy that ``TBL_ADDR`` selects.
+slice and copy that ``TBL_ADDR`` selects. A copy that the table does not have
+reads as zero (class maps 4 and up, root tables 2 and up at ``LANES = 2``).
 
 ===== ============== ================= =============================================
 Table Name           Index             Words
@@ -245,12 +255,16 @@ Table Name           Index             Words
 4     flow context   0 to 8191         flow ``index[12:1]``, word ``index[0]``
 ===== ============== ================= =============================================
 
-Writes of a node record are collected and made when word 3 is written, so the
-words of a record must be written in order 0 to 3. Likewise a match-list entry
-or a flow context is written when word 1 is written; tables 3 and 4 share one
-holding register for word 0. A write of word 3 (or word 1) without the earlier
-words of the same entry writes those words as zero. A read of word 1 of
-tables 3 and 4 returns bits 38:32 of the entry in bits 6:0. Unused bits read as zero. Table 5 and above, and indexes beyond a
+Writes of a node record are collected in holding registers and made when
+word 3 is written, so the words of a record must be written in order 0 to 3.
+Likewise a match-list entry or a flow context is written when word 1 is
+written, and tables 3 and 4 share one holding register for word 0. Each
+commit (word 3 of a node record, or word 1 of a match-list entry or flow
+context) empties the holding registers from which it is made. A write of
+word 3 (or word 1) without the earlier words of the same entry therefore
+writes those words as zero, and so does a second write of that word alone.
+A read of word 1 of tables 3 and 4 returns bits 38:32 of the entry in bits
+6:0. Unused bits read as zero. Table 5 and above, and indexes beyond a
 table's size, end with ``apb_pslverr``.
 
 Formats
@@ -298,7 +312,8 @@ link (the next entry's index when bit 27 is clear).
 
 Flow context (39 bits): bits 8:0 state, bit 9 carry flag, bits 17:10 carried
 byte, bits 38:18 offset (bytes of the flow received since the last clear,
-modulo 2^21).
+modulo 2^21). The carried byte is ignored when the carry flag is clear, and
+the block then writes it as zero.
 
 Matching
 ~~~~~~~~
@@ -333,15 +348,22 @@ Sustained rate
 With no bank conflict and no chained record, each lane takes one byte pair per
 cycle, which is 4 bytes per cycle per slice at ``LANES = 2`` and 16 bytes per
 cycle for the block, the full ingress rate. The block accepts that rate with
-no ingress stall when at least 8 flows are active in each slice (32 in all,
-spread evenly by the slice hash), each slice receives an equal share of the
-bytes over every few segments, at most one segment in four is shorter than 8
-beats, ``rpt_tready`` is high and reports stay below one word per cycle.
+no ingress stall when:
+
+* at least 8 flows are active in each slice (32 in all, spread evenly by the
+  slice hash);
+* each slice receives an equal share of the bytes over every few segments;
+* each flow receives an equal share of its slice's bytes over every few of its
+  segments;
+* at most one segment in four is shorter than 8 beats, and at most one in
+  four consecutive segments of a flow;
+* ``rpt_tready`` is high and reports stay below one word per cycle.
+
 Every segment costs a context read and a write-back unless it follows a
-segment of its flow in the slice, so short segments lower the rate: with half
+segment of its flow in the slice, so short segments lower the rate. With half
 of the segments 1 beat long the block accepts about 15.4 bytes per cycle, and
-with 1-beat segments only about 12.3 (RTL simulation, run record
-``rtl-workload-rate``).
+with 1-beat segments only about 12.3 (48 flows a slice, RTL simulation, run
+record ``rtl-workload-rate``).
 
 When both lanes of a slice read one node bank in the same cycle, the lane that
 lost the previous conflict in the same interleave slot wins and the other

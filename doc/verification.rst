@@ -183,7 +183,7 @@ APB error cases are checked by the response and by the absence of any effect:
 Every table word of the case is read back from slice 0 and copy 0. Then, in
 every slice and for copies 0 to 7, one nonzero class map word and one nonzero
 root entry are read, which must return the table's value for a copy that the
-slice has and zero for any other. The refused table write while running is
+table has and zero for any other. The refused table write while running is
 aimed at a match list word that the case wrote. A write to ``ERRORS`` or
 ``BEATS`` must clear that counter.
 
@@ -225,9 +225,6 @@ Known misses and open points
 * It does not say when the violation of a ninth beat without ``in_tlast`` is
   counted, nor whether a zero-byte single-beat segment that is also short
   counts once or twice. ``ERRORS`` is taken from ``case.txt``.
-* It does not say whether the carried byte of a flow context reads as zero
-  when the carry flag is clear, so that byte is compared only when the flag
-  is set.
 * ``HIT_STALLS`` is read only as zero after a core reset. Counter wrap at
   2^32, offsets beyond the 2^21 wrap in ``case`` traffic, ``test_mode``,
   ``scan_en`` and the scan chains are not exercised here. ``in_tready`` is
@@ -296,12 +293,12 @@ with the sign-off bench's runs at seeds 1 to 20 of ``segments``, ``onebyte``,
 mutated one. The two differed only in cycles whose values no lane read
 (``bank_read``) or inside reset (``s3_valid``).
 
-The same probe built three cases with 21 to 30% one-beat segments that meet
-the interface's limit of one short segment in four over the whole run. The
-unmutated design reached only 15.11 to 15.60 bytes a cycle on them. Whether
-the short segments fell closer together inside the measurement window was
-not examined, so this stands as an open question about the full-rate
-conditions rather than a failure.
+The same probe built three cases with 21 to 30% one-beat segments over the
+whole run, on which the unmutated design reached 15.11 to 15.60 bytes a
+cycle. The full-rate conditions of the interface also require each flow to
+receive an equal share of its slice's bytes and at most one short segment in
+four consecutive segments of a flow. Whether these cases met those two
+conditions was not examined, so the figures are not judged.
 
 Four-state reset check
 ----------------------
