@@ -28,7 +28,7 @@ OPENROAD_PYTHON = openroad -python -exit -threads $(NUM_CORES)
 .PHONY: check-ir-sum check-ir-sum-selftest all setup synth floorplan place cts route final \
 	slice-synth slice-floorplan slice-place slice-global-place slice-cts slice-route slice-final slice-eco slice-abstract slice-timing top-timing \
 	top-synth top-netlist top-floorplan top-place top-global-place top-cts top-route top-final top-eco \
-	check-withdrawn check-withdrawn-selftest check-floorplan check-floorplan-selftest ci ci-place signoff clean
+	check-withdrawn check-withdrawn-selftest check-floorplan check-floorplan-selftest check-floorplan-top check-floorplan-top-selftest ci ci-place signoff clean
 
 all: final
 
@@ -222,6 +222,26 @@ check-floorplan-selftest:
 	! $(OPENROAD_PYTHON) scripts/check_floorplan.py --level pme_slice --db build/ci/broken_chain.odb \
 	  --config flow/pme_slice/config.mk
 
+check-floorplan-top:
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --level pme_top --db $(TOP_RESULTS)/3_3_place_gp.odb \
+	  --config flow/pme_top/config.mk
+
+# slice 3 moved 20 um north must fail, as must a missing database
+check-floorplan-top-selftest:
+	mkdir -p build/ci
+	printf '%s\n' 'read_db $(TOP_RESULTS)/3_3_place_gp.odb' \
+	  'set inst [[ord::get_db_block] findInst u_slice3]' \
+	  '$$inst setPlacementStatus PLACED' \
+	  '$$inst setLocation [lindex [$$inst getLocation] 0] [expr {[lindex [$$inst getLocation] 1] + 20000}]' \
+	  'write_db build/ci/moved_slice.odb' > build/ci/move_slice.tcl
+	openroad -exit -no_init build/ci/move_slice.tcl
+	! $(OPENROAD_PYTHON) scripts/check_floorplan.py --level pme_top --db build/ci/moved_slice.odb \
+	  --config flow/pme_top/config.mk > build/ci/moved_slice.txt
+	cat build/ci/moved_slice.txt
+	grep -q '^FAIL  slice channels' build/ci/moved_slice.txt
+	! $(OPENROAD_PYTHON) scripts/check_floorplan.py --level pme_top --db build/ci/no_such.odb \
+	  --config flow/pme_top/config.mk
+
 # four-state reset check; a copy of the RTL whose ingress segment flag has no reset must fail
 check-reset-x:
 	scripts/reset_x_check.sh rtl build/reset_x/good
@@ -367,7 +387,7 @@ signoff: final
 	status=0; \
 	signoff run signoff/pme_slice.toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/pme_top.toml $(SIGNOFF_ARGS) || status=1; \
-	for check in check-bumps check-bumps-selftest check-withdrawn check-reset-x check-reset-x-selftest check-slvt check-slvt-selftest \
+	for check in check-floorplan-top check-floorplan-top-selftest check-bumps check-bumps-selftest check-withdrawn check-reset-x check-reset-x-selftest check-slvt check-slvt-selftest \
 	  check-scan check-scan-selftest check-flat-timing check-flat-timing-selftest check-ir-sum check-ir-sum-selftest \
 	  cell-counts cell-counts-selftest; do \
 	  $(MAKE) $$check || status=1; \

@@ -12,7 +12,9 @@ TARGETS = {
     "pme_top": {"utilization": 50.0, "top_layer": "M7", "chains": 40},
 }
 UTILIZATION_TOLERANCE = 2.0
-MACRO_HALO = 1.08
+# slices stand where the top's rows meet its M4 tracks, on the M5 track pitch across
+SLICE_GRID_X = 0.432
+SLICE_GRID_Y = 2.16
 ORIENTATIONS = {"R0", "MX", "MY", "R180"}
 MAX_CHANNEL = 12.0
 SCAN_FLOP_AREA = 1.35 * 0.27
@@ -113,17 +115,25 @@ def main():
             if overlap:
                 report.check(False, "macro overlap", f"{first.getName()} and {second.getName()}")
 
-    # keep-outs: no row within the halo of a macro
-    halo = int(MACRO_HALO * dbu) - 1
+    # keep-outs: no row within the flow's halo of a macro
+    try:
+        halo_x = float(values["MACRO_ROWS_HALO_X"])
+        halo_y = float(values["MACRO_ROWS_HALO_Y"])
+    except (KeyError, ValueError):
+        sys.exit("check_floorplan: the flow's settings give no MACRO_ROWS_HALO_X and MACRO_ROWS_HALO_Y")
+    reach_x = int(round(halo_x * dbu)) - 1
+    reach_y = int(round(halo_y * dbu)) - 1
     blocked = 0
     for row in block.getRows():
         row_box = row.getBBox()
         row_rect = (row_box.xMin(), row_box.yMin(), row_box.xMax(), row_box.yMax())
         for inst in macros:
             box = inst.getBBox()
-            if boxes_overlap(row_rect, (box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo)):
+            if boxes_overlap(row_rect, (box.xMin() - reach_x, box.yMin() - reach_y,
+                                        box.xMax() + reach_x, box.yMax() + reach_y)):
                 blocked += 1
-    report.check(blocked == 0, "macro keep-outs", f"{blocked} row(s) inside a halo of {MACRO_HALO} um")
+    report.check(blocked == 0, "macro keep-outs",
+                 f"{blocked} row(s) inside a halo of {halo_x} um across and {halo_y} um up and down")
 
     # node banks face the crossbar channel
     nodes = [inst for inst in macros if inst.getMaster().getName() == "fakeram_256x64"]
@@ -182,6 +192,10 @@ def main():
                      f"{[round(gap, 3) for gap in gaps]} um")
         flipped = [inst.getOrient() for inst in ordered]
         report.check(flipped == ["R0", "MX", "R0", "MX"], "slice orientations", " ".join(flipped))
+        off_grid = [inst.getName() for inst in slices
+                    if inst.getBBox().xMin() % round(SLICE_GRID_X * dbu) or inst.getBBox().yMin() % round(SLICE_GRID_Y * dbu)]
+        report.check(not off_grid, "slice grid", f"{SLICE_GRID_X} by {SLICE_GRID_Y} um"
+                     + (f", off it: {' '.join(off_grid)}" if off_grid else ""))
 
     # scan chains
     scan_in = [term for term in signals if term.getName().startswith("scan_in")]
