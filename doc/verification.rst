@@ -163,6 +163,15 @@ offset that does not line up with either clock.
    ``apb_pslverr`` after at most 4 wait cycles.
 7. The class map word is restored and the case replayed once more, which
    shows that no table was changed by the resets.
+8. The end of a context clear, swept against single accesses, each after a
+   core reset and a ``CMD.CLEAR`` write. Back-to-back ``STATUS`` reads find the
+   ``apb_clk`` cycles around the end, one read is then made in each of those
+   cycles, and the first cycle whose read sees the end is swept back over one
+   ``apb_clk`` period in 0.5 ns steps. Since ``apb_clk`` is exactly a tenth of
+   ``core_clk`` in the testbench, each step stretches one ``core_clk`` cycle
+   after the ``CMD`` write. Every read must show ``CLEAR_BUSY`` or ``CLEARED``,
+   a write that sets ``RUN`` at the same point must end with ``apb_pslverr``
+   exactly when that read shows ``CLEAR_BUSY``, and the sweep must see both.
 
 Violations
 ~~~~~~~~~~

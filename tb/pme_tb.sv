@@ -1372,6 +1372,114 @@ module pme_tb;
     wait_drained(50000);
     stop_matcher();
     check_counters(0);
+
+    check_clear_end();
+  endtask
+
+  // end of a context clear
+  // apb_clk is exactly a tenth of core_clk here, so a transfer reaches the core only in every
+  // tenth cycle of a clear. Stretching one core_clk cycle after the CMD write moves the end of
+  // the clear against the next transfer by that much.
+  task automatic stretch_core_clock(real extra);
+    @(posedge core_clk);
+    #(core_period / 4.0);
+    core_period += extra;
+    @(posedge core_clk);
+    #(core_period / 4.0);
+    core_period -= extra;
+  endtask
+
+  task automatic start_clear_after_reset(real stretch);
+    logic [31:0] status = '0;
+    core_reset(CORE_RESET_NS);
+    wait_core_ready();
+    for (int poll = 0; poll < 20 && !status[STATUS_IDLE]; poll++)
+      apb_read(ADDR_STATUS, status);
+    if (!status[STATUS_IDLE])
+      fail($sformatf("STATUS 0x%08h after core reset, expected IDLE", status));
+    apb_write(ADDR_CMD, 32'h1);
+    fork
+      stretch_core_clock(stretch);
+    join_none
+  endtask
+
+  function automatic bit clear_status_seen(logic [31:0] status, string where);
+    if (!status[STATUS_CLEAR_BUSY] && !status[STATUS_CLEARED])
+      fail($sformatf("STATUS 0x%08h %s after CMD.CLEAR, expected CLEAR_BUSY or CLEARED", status, where));
+    return !status[STATUS_CLEAR_BUSY];
+  endfunction
+
+  // one STATUS read or RUN write, delay apb_clk cycles after the CMD write completed
+  task automatic access_after_clear(int delay, real stretch, bit write, output bit finished);
+    logic [31:0] status;
+    apb_result_t result;
+    int waits;
+    start_clear_after_reset(stretch);
+    repeat (delay) @(posedge apb_clk);
+    #(DRIVE_DELAY);
+    if (write)
+      awaiting_restart = 0;
+    apb_access(write, write ? ADDR_CTRL : ADDR_STATUS, 32'h1, 4'b1111, status, result, waits);
+    if (result == APB_ABANDONED)
+      fail("access after CMD.CLEAR not answered");
+    if (write)
+      finished = result == APB_OKAY;
+    else
+      finished = clear_status_seen(status, $sformatf("%0d apb_clk cycles and %0.1f ns", delay, stretch));
+
+    // the clocks' phase returns to where the step began, a whole core_clk cycle being no change
+    stretch_core_clock($ceil(stretch) - stretch);
+  endtask
+
+  task automatic check_clear_end();
+    logic [31:0] status;
+    realtime start;
+    int last_busy = -1;
+    int first_done = -1;
+    int boundary;
+    bit finished;
+    bit written;
+    int sweep_ends [2] = '{0, 0};
+
+    // back-to-back reads bracket the end of the clear
+    start_clear_after_reset(0.0);
+    start = $realtime;
+    for (int poll = 0; poll < 400 && first_done < 0; poll++) begin
+      int delay = int'(($realtime - start) / APB_PERIOD);
+      apb_read(ADDR_STATUS, status);
+      if (clear_status_seen(status, "while polling"))
+        first_done = delay;
+      else
+        last_busy = delay;
+    end
+    if (first_done < 0 || last_busy < 0) begin
+      fail("context clear end not bracketed by STATUS reads");
+      return;
+    end
+
+    // one read per apb_clk cycle between them, then the first cycle whose read saw the end
+    // swept back over one apb_clk period in half-cycle steps, with a RUN write at each point
+    boundary = first_done;
+    for (int delay = last_busy + 1; delay < first_done; delay++) begin
+      access_after_clear(delay, 0.0, 0, finished);
+      if (finished && boundary == first_done)
+        boundary = delay;
+    end
+    for (real stretch = 0.0; stretch <= APB_PERIOD; stretch += 0.5) begin
+      access_after_clear(boundary, stretch, 0, finished);
+      access_after_clear(boundary, stretch, 1, written);
+      sweep_ends[finished]++;
+      if (written && !finished)
+        fail($sformatf("RUN write %0d apb_clk cycles and %0.1f ns after CMD.CLEAR: okay, while STATUS read CLEAR_BUSY",
+                       boundary, stretch));
+      if (!written && finished)
+        fail($sformatf("RUN write %0d apb_clk cycles and %0.1f ns after CMD.CLEAR: pslverr, while STATUS read CLEARED",
+                       boundary, stretch));
+    end
+    note($sformatf("clear end: STATUS reads %0d to %0d apb_clk cycles after CMD, %0d busy and %0d ended at %0d",
+                   last_busy, first_done, sweep_ends[0], sweep_ends[1], boundary));
+    if (sweep_ends[0] == 0 || sweep_ends[1] == 0)
+      fail("clear end sweep did not cross the end of the clear");
   endtask
 
   // pslverr cases, checked by the absence of any effect
