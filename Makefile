@@ -387,7 +387,7 @@ signoff: final
 	status=0; \
 	signoff run signoff/pme_slice.toml $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/pme_top.toml $(SIGNOFF_ARGS) || status=1; \
-	for check in check-floorplan-top check-floorplan-top-selftest check-bumps check-bumps-selftest check-withdrawn check-reset-x check-reset-x-selftest check-slvt check-slvt-selftest \
+	for check in check-floorplan check-floorplan-selftest check-floorplan-top check-floorplan-top-selftest check-bumps check-bumps-selftest check-withdrawn check-reset-x check-reset-x-selftest check-slvt check-slvt-selftest \
 	  check-scan check-scan-selftest check-flat-timing check-flat-timing-selftest check-ir-sum check-ir-sum-selftest \
 	  cell-counts cell-counts-selftest; do \
 	  $(MAKE) $$check || status=1; \

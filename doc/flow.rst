@@ -95,13 +95,18 @@ slices' scan outputs before their chains are stitched, and the register of
 warnings instead. The same hook removes the half-density blockages, which
 steer only global placement.
 
-``scripts/check_floorplan.py`` then holds the placed database and the flow
-settings to the floorplan: utilization within 2 points of the target by the
-plan's measure, no row inside a macro's 1.08 um halo, macro orientation and
-legality, node banks facing their channel, pin sides, the top routing layer
-(M6 in the slice, M7 at the top), channels between slices of at most 12 um,
-and the scan ports (8 chains in a slice, 40 at the top). The Makefile shows it
-failing on a copy with one macro turned to R90, and on a missing database.
+``scripts/check_floorplan.py`` then holds the globally placed database and
+the flow settings to the floorplan: utilization within 2 points of the target
+by the plan's measure, no row inside a macro's row halo as the flow sets it
+(1.08 um, and 0.27 um up and down at the top), macro orientation and
+legality, node banks facing their channel, pin sides (``core_clk`` also
+within 10 um of the northeast corner at the top), the top routing layer (M6
+in the slice, M7 at the top), channels between slices of at most 12 um, the
+slices' orientations and their 0.432 by 2.16 um grid, and the scan chains (8
+in a slice, 40 at the top). ``make check-floorplan`` runs it on the slice and
+``make check-floorplan-top`` on the top, both within ``make signoff``. Their
+self-tests fail it on a slice with one macro turned to R90, a slice with a
+broken chain, a top with slice 3 moved 20 um north and a missing database.
 
 Floorplan
 ---------

@@ -124,7 +124,8 @@ counts as signed off. The project's own checks, each seen to fail on a bad
 input in `make ci`, `make signoff` or `make views-selftest`, are
 `scripts/check_withdrawn_macro.py` (no netlist, GDS or view names the
 withdrawn `fakeram_256x128`), `scripts/check_floorplan.py` (utilization,
-channels, pin sides, macro orientation, routing layers),
+keep-outs, channels, pin sides, macro orientation, routing layers and scan
+chains, at both levels),
 `scripts/check_slvt_share.py`, `scripts/reset_x_check.sh` (no control output
 unknown after reset), `make check-sram-clock` (every SRAM clock pin clocked
 in exactly its accessed cycles, a bound checker that the sign-off bench
