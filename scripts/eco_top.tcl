@@ -168,7 +168,16 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# a site free on either side of each changed cell, because with ten hold buffers placed without
+# it a context-table flip-flop's SE pin had no access point (DRT-1231) and routing stopped;
+# set_placement_padding -instances takes name patterns, which escaped bus names defeat
+foreach inst $changed {
+  dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
+foreach inst $changed {
+  dpl::set_padding_inst $inst 0 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
