@@ -168,16 +168,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-# a site free on either side of each changed cell, because with ten hold buffers placed without
-# it a context-table flip-flop's SE pin had no access point (DRT-1231) and routing stopped;
-# set_placement_padding -instances takes name patterns, which escaped bus names defeat
-foreach inst $changed {
-  dpl::set_padding_inst $inst 1 1
-}
 detailed_placement
-foreach inst $changed {
-  dpl::set_padding_inst $inst 0 0
-}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -211,8 +202,40 @@ append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+# the router can stop on a pin of an untouched net that it finds without an access point
+# (DRT-1231; u_context_table.g_request[3].u_buffer.entries[3][36]/SE in the first clean run of
+# release 1.3, far from every changed cell), so such a net loses its wires too and routing is
+# started again
+set attempt 1
+while {[dict size $nets]} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1 {*}$arguments
+  } message]
+  set messages [utl::teeStringEnd]
+  if {!$failed} { break }
+  set pins [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $messages] {set pin}]
+  if {![llength $pins] || $attempt == 3} {
+    utl::error FLW 937 "eco: detailed routing stopped in attempt $attempt: $message"
+  }
+  global_route -start_incremental
+  foreach pin $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 938 "eco: no net at $pin"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set nets [$net getName] $net
+    utl::warn FLW 939 "eco: no access point at $pin, net [$net getName] routed again"
+  }
+  global_route -end_incremental
+  incr attempt
+}
 if {[dict size $nets]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1 {*}$arguments
   set violations [detailed_route_num_drvs]
   if {$violations} {
     utl::error FLW 984 "eco: detailed routing left $violations violations"
