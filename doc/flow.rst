@@ -641,8 +641,8 @@ Flat timing read 13 ps less hold than the views on such a path in the first
 clean run of release 1.2 (``top_ctx_req_tag[0]`` of slice 1's stage: +11.4 ps
 through the views, -1.6 ps flat). The buffers are built in the database,
 since ``insert_buffer`` with a single load pin crashed, and each is logged
-(``FLW-0969``). In the release 1.2 run the step added six, and flat hold on
-those paths was then no longer among the worst.
+(``FLW-0969``). The step added six in the release 1.2 run and ten in the
+release 1.3 run.
 
 The flow's repair judges the long top nets by global-route estimates, and the
 extraction reads more. The ingress stage's drivers of ``slice_seg_data`` reach
@@ -666,6 +666,13 @@ the new and changed cells are legalized, with every other cell locked, their
 nets lose their wires and are routed again, and the fill is put back. The
 changed cells are listed in ``eco_cells.csv`` beside the result. Sign-off and
 the own checks read ``eco``.
+
+The detailed router can stop at its start on a pin of an untouched net that
+it finds without an access point (``DRT-1231``, on a context-table
+flip-flop's ``SE`` 130 um from the nearest new cell in the release 1.3 run).
+The stage then removes the wires of each net that the router names, routes
+those nets again globally and starts detailed routing again, up to three
+times, and logs each net (``FLW-0939``).
 
 Runs
 ----
