@@ -55,6 +55,10 @@ pme_slice  ECO stopped    -11.7     ..         +13.3     0        0     ..      
 pme_slice  release 1.2    +41.1     0          +6.6      0        0     6,984        release_1_2.rst
 pme_top    global route   +27.9     0          +14.3     0        ..    ..           release_1_2.rst
 pme_top    release 1.2    +1.2      0          +5.1      0        0     4,977        release_1_2.rst
+pme_slice  release 1.3    +41.1     0          +6.6      0        0     6,984        release_1_3.rst
+pme_top    ECO stopped    ..        ..         ..        0        ..    ..           release_1_3.rst
+pme_top    sign-off 1.3   +31.0     0          +9.1      0        0     4,925        release_1_3.rst
+pme_top    flat 1.3       +34.2     0          -10.9     ..       ..    ..           release_1_3.rst
 ========== ============== ========= ========== ========= ======== ===== ============ ==================================
 
 Slice areas are cells and macros (synthesis counts every flip-flop at the
@@ -101,3 +105,8 @@ The last two rows are the slice's tree step on the RTL with gated SRAM clocks,
 run in a scratch work area: first with the chains of global placement, then
 with the chains stitched again in the order of the tree. Their hold is the
 flow's estimate after its repair.
+
+The release 1.3 rows are of its clean run (``release_1_3.rst``), laid out as
+the release rows. Its top ECO stage stopped in detailed routing and was run
+again on the same build. The flat row is ``scripts/flat_timing.py``'s, with
+both levels flat (setup at SS, hold at FF), and misses hold.
