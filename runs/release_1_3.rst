@@ -1,8 +1,9 @@
 Clean run of release 1.3
 ========================
 
-Release 1.3 mends the status of a context clear at its end and runs the
-floorplan check on the top. Both levels were built from an empty ``build/``
+This run carries the mend of the status at the end of a context clear and
+the floorplan check of the top. It is not a release, because flat timing
+misses hold (below). Both levels were built from an empty ``build/``
 in a fresh clone of commit ``6d52955`` with
 ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record``, on a machine of 15 cores
 (AMD EPYC, 2.45 GHz) and 47 GB. The invocation started at 12:26. The slice
@@ -40,7 +41,7 @@ The register block has no other busy flag handed to a done flag. A table
 read holds its APB transfer until the data returns, and the one cycle
 between a ``CMD`` write's completion and ``clear_busy`` rising cannot be
 reached, because the completion crosses to ``apb_clk`` through a two-flop
-synchronizer and the next transfer crosses back before it reaches the
+synchronizer, and the next transfer must cross back before it reaches the
 block.
 
 The resets test of the top-level testbench now sweeps the end of a clear
