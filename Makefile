@@ -147,11 +147,14 @@ top-final: top-route
 TOP_ECO_MARGIN ?= 10
 # hold that paths from the slices' outputs keep through the slices' views (scripts/eco_top.tcl)
 TOP_ECO_SLICE_HOLD_PS ?= 20
+# hold to which paths from core_clk's input ports are repaired against flat timing's
+# reference, which the ECO takes at the slices' mean clock arrival (scripts/eco_top.tcl)
+TOP_ECO_PORT_HOLD_PS ?= 2
 top-eco: top-final
 	mkdir -p $(foreach kind,results logs reports objects,build/pme_top/$(kind)/asap7/pme_top/eco)
 	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/scripts/eco_top.tcl 'CORNERS=slow fast' \
 	  PME_ECO_SOURCE=$(ROOT)/$(TOP_RESULTS) PME_ECO_MARGIN=$(TOP_ECO_MARGIN) \
-	  PME_ECO_SLICE_HOLD=$(TOP_ECO_SLICE_HOLD_PS) RUN_LOG_NAME_STEM=eco
+	  PME_ECO_SLICE_HOLD=$(TOP_ECO_SLICE_HOLD_PS) PME_ECO_PORT_HOLD=$(TOP_ECO_PORT_HOLD_PS) RUN_LOG_NAME_STEM=eco
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
 top-timing:

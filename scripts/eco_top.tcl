@@ -1,12 +1,16 @@
 # ECO on the routed top: the slew and load misses that appear only with the extracted
-# parasitics. repair_design resizes and buffers at a margin; a slice output that still drives
-# a pin over its limit gets a buffer just outside its pin, and any other driver still over
-# takes the SLVT flavor of its own cell. Only the changed cells are legalized, their nets are
+# parasitics, and hold at the input ports against flat timing's reference. repair_design
+# resizes and buffers at a margin; a slice output that still drives a pin over its limit gets
+# a buffer just outside its pin, and any other driver still over takes the SLVT flavor of its
+# own cell. Paths from the slices' outputs and from the input ports get hold buffers. Only the changed cells are legalized, their nets are
 # routed again, and the fill is put back. Run through the flow's environment in the variant
 # that receives the result: make top-eco
 #
 #   PME_ECO_SOURCE   folder of the routed 6_final.odb, 6_final.spef and 6_final.sdc
 #   PME_ECO_MARGIN   slew and load margin of repair_design, percent
+#   PME_ECO_SLICE_HOLD  hold, ps, under which a path from a slice's output gets a buffer
+#   PME_ECO_PORT_HOLD   hold, ps, to which paths from core_clk's input ports are repaired
+#                       against the flat reference
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(PME_ECO_SOURCE)/6_final.odb
@@ -128,6 +132,65 @@ foreach item $hold_pins {
   incr hold_buffers
 }
 pme_eco_state "after $hold_buffers hold buffer(s) at slice outputs"
+
+# hold at the input ports
+# flat timing puts the ports' input delays at the mean clock arrival over every register of
+# the block, and five registers in six are the slices'; this session sees only the top's
+# registers, since a slice is one cell of its views, and at the fast corner the top's register
+# tree reaches them later than the slices' trees reach theirs. So, for this repair alone, the
+# min input delay of every port timed on core_clk moves by the flat mean arrival less the
+# top's, at the fast corner: the flat mean counts each slice's registers at the arrival at its
+# clock pin here plus their mean arrival from that pin, which the slice's abstract step wrote
+# beside its views. repair_timing then mends each path from such a port, into a top register
+# or a slice, that falls short of PME_ECO_PORT_HOLD ps, and the delays return to the
+# constraints' own.
+set port_hold_ports {}
+foreach port [get_ports {in_tvalid in_tdata* in_tkeep* in_tlast in_tid* rpt_tready scan_in*}] {
+  if {[get_name $port] ne "scan_in\[7\]"} { lappend port_hold_ports $port }
+}
+set chosen [array names ::clock_arrival::chosen core_clk,*]
+if {[llength $chosen] != 1} {
+  utl::error FLW 925 "eco: [llength $chosen] reference pins for core_clk's port delays, expected 1"
+}
+set reference [string range [lindex $chosen 0] [string length core_clk,] end]
+lassign [::clock_arrival::measure core_clk] clock_name clock_pins clock_means
+if {![dict exists $clock_means fast]} {
+  utl::error FLW 926 "eco: no mean arrival of core_clk at the fast corner"
+}
+set top_mean [dict get $clock_means fast]
+set top_count [dict size $clock_pins]
+set file $::env(PME_SLICE_VIEWS)/pme_slice_fast_arrival.txt
+set channel [open $file r]
+set text [read $channel]
+close $channel
+if {![regexp -line {^core_clk (\d+) ([0-9.]+)$} $text -> slice_count slice_inner]} {
+  utl::error FLW 928 "eco: no register count and mean arrival of core_clk in $file"
+}
+set sum [expr {$top_count * $top_mean}]
+set count $top_count
+foreach slice [get_cells -filter "ref_name == pme_slice" *] {
+  set pin [get_pins [get_full_name $slice]/core_clk]
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $arrival core_clk fast]} {
+    utl::error FLW 927 "eco: no fast arrival of core_clk at [get_full_name $pin]"
+  }
+  set sum [expr {$sum + $slice_count * ([dict get $arrival core_clk fast] + $slice_inner * 1e-12)}]
+  incr count $slice_count
+}
+set flat_mean [expr {$sum / $count}]
+set port_shift [expr {min(0.0, $flat_mean - $top_mean)}]
+set port_shift_ps [sta::time_sta_ui $port_shift]
+utl::info FLW 929 [format "eco: fast mean arrival %.1f ps over %d registers with the slices', %.1f ps over the top's %d; %d ports' min input delay %.1f ps for hold repair, against %s" \
+  [expr {$flat_mean * 1e12}] $count [expr {$top_mean * 1e12}] $top_count [llength $port_hold_ports] $port_shift_ps $reference]
+set_input_delay -clock core_clk -reference_pin [get_pins $reference] -min $port_shift_ps $port_hold_ports
+pme_eco_state "with the ports at the flat reference"
+unset_dont_use [get_lib_cells $::env(PME_HOLD_BUFFERS)]
+repair_timing -hold -hold_margin $::env(PME_ECO_PORT_HOLD) -setup_margin 10 -verbose
+set_dont_use [get_lib_cells $::env(PME_HOLD_BUFFERS)]
+set port_ends [find_timing_paths -path_delay min -from $port_hold_ports -scenes fast -group_path_count 1 -endpoint_path_count 1]
+set port_hold [expr {[llength $port_ends] ? [get_property [lindex $port_ends 0] slack] : "none"}]
+pme_eco_state "after hold repair at the ports, whose worst hold there is $port_hold ps"
+set_input_delay -clock core_clk -reference_pin [get_pins $reference] -min 0 $port_hold_ports
 
 # faster flavor
 # the SLVT cell drives harder on the same footprint and pins

@@ -31,6 +31,20 @@ set_clock_latency -source 0 [all_clocks]
 
 file mkdir $::env(PME_VIEWS)
 write_timing_model -scene $corner $::env(PME_VIEWS)/$::env(DESIGN_NAME)_$corner.lib
+
+# the registers' count and mean clock arrival from the clock port, by the measure with which
+# the constraints place the ports' delays; the view gives only the earliest and latest arrival,
+# and the top's ECO needs the mean to find where flat timing places its ports' delays
+if {$tree_built} {
+  lassign [::clock_arrival::measure core_clk] clock_name clock_pins clock_means
+  if {![dict exists $clock_means $corner]} {
+    utl::error FLW 949 "no mean arrival of core_clk at the $corner corner"
+  }
+  set arrival [open $::env(PME_VIEWS)/$::env(DESIGN_NAME)_${corner}_arrival.txt w]
+  puts $arrival "# written by scripts/write_abstract.tcl: clock, registers, mean arrival (ps) from the clock port at the $corner corner"
+  puts $arrival [format "core_clk %d %.2f" [dict size $clock_pins] [expr {[dict get $clock_means $corner] * 1e12}]]
+  close $arrival
+}
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(PME_VIEWS)/$::env(DESIGN_NAME).lef
 }
