@@ -60,7 +60,7 @@ Target                 Work
 ``slice-floorplan``    outline, macros, pins, tap cells and power grid
 ``slice-global-place`` global placement and the flow's own checks
 ``slice-place``        resizing and detailed placement
-``slice-abstract``     LEF and Liberty of the slice after its tree (``build/pme_slice/abstract``)
+``slice-abstract``     LEF and Liberty of the slice after its tree, and its registers' mean clock arrival (``build/pme_slice/abstract``)
 ``slice-timing``       slack of a stage (``STAGE=3_3_place_gp``) at both corners
 ``top-timing``         the same at the top, with the paths to and from the slices
 ``top-netlist``        the top's netlist alone, with the slice as a black box
@@ -644,6 +644,31 @@ since ``insert_buffer`` with a single load pin crashed, and each is logged
 (``FLW-0969``). The step added six in the release 1.2 run and ten in the
 release 1.3 run.
 
+The same stage repairs hold on every path from an input port timed on
+``core_clk`` against the reference that flat timing uses. The constraints put
+the ports' delays at the mean clock arrival over the registers that a session
+sees (``at_mean_arrival``). Flat timing sees every register of the block, and
+five in six of them are the slices'. The top's own session sees only the
+top's registers, since each slice is one cell of its views, and at the fast
+corner the top's register tree reaches its registers later than the slices'
+trees reach theirs. The top's repair and sign-off therefore read more hold on
+these paths than flat timing does. The slice's abstract step writes the count
+of its registers and their mean clock arrival from its clock port at each
+corner, beside its views (``pme_slice_CORNER_arrival.txt``). For its hold
+repair alone, the ECO moves the minimum input delay of those ports by the
+flat mean less the top's own mean at the fast corner. It counts the flat mean
+from the arrival at each slice's clock pin plus the slice's own mean, and logs
+the shift (``FLW-0929``). ``repair_timing`` then repairs the ports' paths to
+2 ps (``TOP_ECO_PORT_HOLD_PS``) with the kit's hold buffers, keeping 10 ps of
+setup, and the delays return to the constraints' own. The layout keeps the
+flow's constraints, and sign-off and flat timing read them unchanged.
+In the release 1.3 port-hold run the stage put the flat mean at 320.9 ps
+over 37,532 registers and the top's at 343.5 ps over its 6,296, a shift of
+-22.5 ps, where flat timing of the result read 319.3 and 341.7 ps over
+37,593 and 6,301. It added 24 hold buffers (``HB4xp67``) for the 42
+endpoints short of 2 ps, and flat hold at FF came to +5.5 ps (+6.6 ps in
+shift), with flat setup at +25.8 ps at SS.
+
 The flow's repair judges the long top nets by global-route estimates, and the
 extraction reads more. The ingress stage's drivers of ``slice_seg_data`` reach
 the same pin of all four slices over about 310 um, and ``seg_data[113]`` read
@@ -659,9 +684,10 @@ global-route step it resized 200 cells and added 224 buffers, against 49 and
 
 The top's ECO (``make top-eco``, ``scripts/eco_top.tcl``) works on the routed
 database with its extracted parasitics, in the variant ``eco``. The stage first runs
-``repair_design`` at 10% slew and load margin. A slice output that still
-drives a pin over its slew limit then gets a ``BUFx4f`` just outside its pin,
-and any other driver still over takes the SLVT flavor of its own cell. Only
+``repair_design`` at 10% slew and load margin, then puts the hold buffers at
+the slices' outputs and on the input ports' paths (above). A slice output that
+still drives a pin over its slew limit then gets a ``BUFx4f`` just outside its
+pin, and any other driver still over takes the SLVT flavor of its own cell. Only
 the new and changed cells are legalized, with every other cell locked, their
 nets lose their wires and are routed again, and the fill is put back. The
 changed cells are listed in ``eco_cells.csv`` beside the result. Sign-off and
@@ -669,7 +695,8 @@ the own checks read ``eco``.
 
 The detailed router can stop at its start on a pin of an untouched net that
 it finds without an access point (``DRT-1231``, on a context-table
-flip-flop's ``SE`` 130 um from the nearest new cell in the release 1.3 run).
+flip-flop's ``SE`` 130 um from the nearest new cell, in both runs of release
+1.3).
 The stage then removes the wires of each net that the router names, routes
 those nets again globally and starts detailed routing again, up to three
 times, and logs each net (``FLW-0939``).

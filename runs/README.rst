@@ -55,10 +55,13 @@ pme_slice  ECO stopped    -11.7     ..         +13.3     0        0     ..      
 pme_slice  release 1.2    +41.1     0          +6.6      0        0     6,984        release_1_2.rst
 pme_top    global route   +27.9     0          +14.3     0        ..    ..           release_1_2.rst
 pme_top    release 1.2    +1.2      0          +5.1      0        0     4,977        release_1_2.rst
-pme_slice  release 1.3    +41.1     0          +6.6      0        0     6,984        release_1_3.rst
+pme_slice  1.3 first run  +41.1     0          +6.6      0        0     6,984        release_1_3.rst
 pme_top    ECO stopped    ..        ..         ..        0        ..    ..           release_1_3.rst
 pme_top    sign-off 1.3   +31.0     0          +9.1      0        0     4,925        release_1_3.rst
-pme_top    flat 1.3       +34.2     0          -10.9     ..       ..    ..           release_1_3.rst
+pme_top    flat 1.3 first +34.2     0          -10.9     ..       ..    ..           release_1_3.rst
+pme_slice  release 1.3    +41.1     0          +6.6      0        0     6,984        release_1_3_port_hold.rst
+pme_top    release 1.3    +19.6     0          +6.6      0        0     4,928        release_1_3_port_hold.rst
+pme_top    flat 1.3       +25.8     0          +5.5      ..       ..    ..           release_1_3_port_hold.rst
 ========== ============== ========= ========== ========= ======== ===== ============ ==================================
 
 Slice areas are cells and macros (synthesis counts every flip-flop at the
@@ -106,7 +109,11 @@ run in a scratch work area: first with the chains of global placement, then
 with the chains stitched again in the order of the tree. Their hold is the
 flow's estimate after its repair.
 
-The release 1.3 rows are of its clean run (``release_1_3.rst``), laid out as
-the release rows. Its top ECO stage stopped in detailed routing and was run
-again on the same build. The flat row is ``scripts/flat_timing.py``'s, with
-both levels flat (setup at SS, hold at FF), and misses hold.
+The first release 1.3 rows are of its first clean run (``release_1_3.rst``),
+laid out as the release rows. Its top ECO stage stopped in detailed routing
+and was run again on the same build. Its flat row is
+``scripts/flat_timing.py``'s, with both levels flat (setup at SS, hold at
+FF), and misses hold. The last three rows are of the run that repairs the
+input ports' hold against flat timing's reference in the top's ECO
+(``release_1_3_port_hold.rst``), one uninterrupted ``make signoff`` from a
+fresh clone.

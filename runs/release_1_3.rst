@@ -3,7 +3,8 @@ Clean run of release 1.3
 
 This run carries the mend of the status at the end of a context clear and
 the floorplan check of the top. It is not a release, because flat timing
-misses hold (below). Both levels were built from an empty ``build/``
+misses hold (below); the later run of ``release_1_3_port_hold.rst`` mends
+that miss. Both levels were built from an empty ``build/``
 in a fresh clone of commit ``6d52955`` with
 ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record``, on a machine of 15 cores
 (AMD EPYC, 2.45 GHz) and 47 GB. The invocation started at 12:26. The slice

@@ -7,9 +7,9 @@ occurrence with its flow and end offset. Four identical match slices
 (`pme_slice`, hardened once and placed four times) sit under a top level
 (`pme_top`) in ASAP7, with 52 SRAM macros in all.
 
-<img src="runs/pme_block_release_1_3.png" alt="Routed block" width="240">
+<img src="runs/pme_block_release_1_3_port_hold.png" alt="Routed block" width="240">
 
-The routed block of the release 1.3 run (280 by 421 um): the top's strip on the
+The routed block of release 1.3 (280 by 421 um): the top's strip on the
 west with the flow-context tables, the match list and the report FIFO, and the
 four slices east of it with their own cells and macros, slices 1 and 3
 mirrored.
@@ -17,11 +17,11 @@ mirrored.
 ## Targets
 
 Every figure below is from the release 1.3 run recorded in
-`runs/release_1_3.rst`: a fresh clone of commit `6d52955` with an empty
-`build/` and `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`, stopped in the
-top's ECO stage, and on the same build the top's ECO stage of commit
-`dd12e87`, the sign-off of both levels and the own checks. Its slice equals
-release 1.2's. Figures of `signoff run` are the command's own. The SRAMs' power in every power figure
+`runs/release_1_3_port_hold.rst`: a fresh clone of commit `da4a4a2` with an
+empty `build/` and `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`, one
+invocation that ended with status 0, and the sign-off under the release bars
+on the same build (see Releases). Its slice equals release 1.2's. Figures of
+`signoff run` are the command's own. The SRAMs' power in every power figure
 is the kit views' estimate plus the limits' assumed power for each SRAM.
 
 | Target | Limit | Measured | Run |
@@ -30,29 +30,30 @@ is the kit views' estimate plus the limits' assumed power for each SRAM.
 | Bytes per cycle, 95% off-root steps | stated only | 11.1 | bench `test=offroot` |
 | Step loop | at most 4 cycles | 4 | bench `test=steploop` |
 | core_clk 1.0 GHz, slice | setup and hold at least 0, every mode and corner | setup +41.1 ps (SS), hold +6.6 ps | release 1.3 run |
-| core_clk 1.0 GHz, top | setup and hold at least 0, every mode and corner | setup +31.0 ps (SS), hold +9.1 ps (FF) through the slice's views; flat across both levels setup +34.2 ps, hold -10.9 ps (not met, see Closed and open) | release 1.3 run |
-| Whole sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS under the release bars, slice 29 checks, top 30 checks; not signed off, since flat timing fails | release 1.3 run, commits `6d52955` (slice) and `1d837d7` (top) |
-| Clock insertion and skew, flat | 595 ps, 100 ps | 571.0 ps and 76.2 ps at SS, 395.9 ps and 77.9 ps at FF (`scripts/flat_timing.py`) | release 1.3 run |
-| Static IR drop | 3% a rail over both levels (0.6% slice, 2.4% top) | slice 0.242% VDD, 0.250% VSS; top 1.234% VDD, 1.525% VSS; sums 1.477% and 1.775% | release 1.3 run |
-| Slew and load | sign-off limits | no pin over, worst 0.2953 ns against 0.32 ns at the top | release 1.3 run |
+| core_clk 1.0 GHz, top | setup and hold at least 0, every mode and corner | setup +19.6 ps (SS), hold +6.6 ps (FF) through the slice's views; flat across both levels setup +25.8 ps, hold +5.5 ps (+6.6 ps in shift) | release 1.3 run |
+| Whole sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS under the release bars, slice 29 checks, top 30 checks, on commit `5caa1c7`; every own check passes | release 1.3 run |
+| Clock insertion and skew, flat | 595 ps, 100 ps | 571.0 ps and 75.8 ps at SS, 395.5 ps and 77.6 ps at FF (`scripts/flat_timing.py`) | release 1.3 run |
+| Static IR drop | 3% a rail over both levels (0.6% slice, 2.4% top) | slice 0.242% VDD, 0.250% VSS; top 1.236% VDD, 1.527% VSS; sums 1.479% and 1.777% | release 1.3 run |
+| Slew and load | sign-off limits | no pin over, worst 0.2901 ns against 0.32 ns at the top | release 1.3 run |
 | SLVT share | at most 25% of cells | 12.3% slice, 2.4% top (`scripts/check_slvt_share.py`) | release 1.3 run |
 | Outline | about 1.5:1, fixed at RTL freeze | 280.152 by 420.66 um (117,849 um2), slice 211.032 by 102.60 um (21,652 um2) | release 1.3 run |
 | Starting utilization | 52% slice, 50% top | 51.3%, 49.8% (`make check-floorplan`, `make check-floorplan-top`) | release 1.3 run |
 | Power on the workload | stated only | 236.3 mW (395.1 mW in release 1.1) | release 1.3 run |
-| Power at full rate | release 1.1's at most (448.7 mW) | 354.2 mW | release 1.3 run, `runs/release_1_3.rst` |
+| Power at full rate | release 1.1's at most (448.7 mW) | 354.2 mW | release 1.3 run, Power by window |
 | Idle power | at most 25% of full rate | 225.4 mW, 63.6% (not met, see Closed and open) | release 1.3 run |
-| Hold-repair cells | at most 13,000 in the block | 7,412 (30,532 in release 1.1, `make cell-counts`) | release 1.3 run |
-| Cells | about 49,000 a slice and 30,000 at the top at synthesis (the first estimate of 110,000 for the block was too low with `LANES` at 2, `runs/lanes-choice.rst`) | 49,327 and 30,024 at synthesis; 49,994 and 32,373 routed, 232,349 for the block (`make cell-counts`) | release 1.3 run |
+| Hold-repair cells | at most 13,000 in the block | 7,436 (30,532 in release 1.1, `make cell-counts`) | release 1.3 run |
+| Cells | about 49,000 a slice and 30,000 at the top at synthesis (the first estimate of 110,000 for the block was too low with `LANES` at 2, `runs/lanes-choice.rst`) | 49,327 and 30,024 at synthesis; 49,994 and 32,397 routed, 232,373 for the block (`make cell-counts`) | release 1.3 run |
 
 ## Closed and open
 
 The RTL was frozen at commit `0530218` for release 1.1, and the outline
 was fixed at RTL freeze (`runs/rtl_freeze.rst`). Release 1.2 changes only
 the SRAM wrappers and their clock gates (commits `4a226a5` and `67df00a`),
-and the floorplan script holds both outlines at their frozen widths. The
-release 1.3 run changes only the register block (commit `53b936a`), whose
-`STATUS.CLEARED` and check on a write that sets `CTRL.RUN` now see the end of
-a context clear in the cycle in which `CLEAR_BUSY` falls.
+and the floorplan script holds both outlines at their frozen widths. Release
+1.3 changes the register block (commit `53b936a`), whose `STATUS.CLEARED`
+and check on a write that sets `CTRL.RUN` now see the end of a context clear
+in the cycle in which `CLEAR_BUSY` falls, and of the flow only the top's ECO
+(commit `da4a4a2`).
 
 Closed in release 1.2: every SRAM clock is gated by its access, and
 `make check-sram-clock` shows each of the 61 SRAM clock pins clocked in
@@ -62,20 +63,17 @@ and the block holds 8,081 hold buffers. Power at full rate fell from 448.7
 to 354.3 mW. Both levels give `SIGNOFF PASS` under the release bars, and
 every own check passes.
 
-Closed in the release 1.3 run: `STATUS` shows `CLEAR_BUSY` or `CLEARED` in
-every cycle after a `CMD.CLEAR` write, which the resets run of the testbench
+Closed in release 1.3: `STATUS` shows `CLEAR_BUSY` or `CLEARED` in every
+cycle after a `CMD.CLEAR` write, which the resets run of the testbench
 sweeps, and the floorplan check holds both levels within `make signoff`.
+Flat timing puts the ports' input delays at the mean clock arrival over
+every register of the block, which at FF lies about 22 ps before the mean
+over the top's registers that the top's own session sees. The top's ECO
+repairs every path from a `core_clk` input port against that flat reference
+(Physical flow document, ECO), and flat hold is at least +5.5 ps in both
+modes.
 
 Open, and listed in `signoff/pending`:
-
-- Flat timing misses hold at FF by 10.9 ps (4.7 ps in shift), from
-  `in_tdata[1]` into the ingress buffer. Flat timing places the ports' input
-  delays at the mean clock arrival over every register of the block, a slice
-  flip-flop at 295.8 ps, and the top's ingress registers are clocked at
-  366.8 ps, behind three repair buffers on the trunk to the top's registers.
-  The top's own sign-off gives a worst hold of +9.1 ps through the slice's
-  views. So the release 1.3 run is not signed off, and release 1.2 stays the
-  released design (`runs/release_1_3.rst`).
 
 - The idle-power target is missed. The block's idle power is 63.6% of its
   full-rate power by sign-off's figure, and 31.9% without the limits'
@@ -83,7 +81,7 @@ Open, and listed in `signoff/pending`:
   alone is 46.6% of the full-rate power. The rest is mostly flip-flops that
   no gate stops, whose gating would change RTL that no release has named
   (`runs/release_1_2.rst`, Idle power). The release 1.3 run gives the same
-  figures within 0.1 mW.
+  figures within 0.1 mW (225.4 mW idle, 354.2 mW at full rate).
 
 Also open, and within the specification's limits: the DRC deck of
 `signoff run` runs on the windows that it draws, not on the whole die.
@@ -96,11 +94,18 @@ command's own draw of the `bind_any` mutant survives it (`doc/verification.rst`)
 
 ## Releases
 
-Release 1.3 is not declared. Its run (`runs/release_1_3.rst`) gave
-`SIGNOFF PASS` under the release bars at both levels, the slice on commit
-`6d52955` with 29 checks and the top on commit `1d837d7` with 30 checks,
-with the lock, goals and record checks among them, but `make check-flat-timing`
-failed on hold at the ingress ports (see Closed and open).
+Release 1.3 was signed off under the release bars (`signoff run --release`,
+nothing open in the command's own checks) at both levels on the build of
+`runs/release_1_3_port_hold.rst`, a fresh clone of commit `da4a4a2` built by
+one `make signoff`: the slice with 29 checks and the top with 30 checks, on
+commit `5caa1c7`, which adds the top's rows of `runs/signoff.csv` and takes
+the flat timing row out of `signoff/pending`. Every own check of that
+`make signoff` passed, and `make views` on the same build wrote every
+hand-off view and read each back. The idle-power target stays open.
+
+A first run of release 1.3 (`runs/release_1_3.rst`, commits `6d52955` and
+`dd12e87`) gave `SIGNOFF PASS` at both levels, but its flat timing missed
+hold at the ingress ports by 10.9 ps, so it was not a release.
 
 Release 1.2 was signed off under the release bars (`signoff run --release`,
 nothing open in the command's own checks) at both levels on the build of
@@ -128,9 +133,9 @@ make signoff SIGNOFF_ARGS=--release
 make views        # the hand-off views of both levels, each read back
 ```
 
-`make signoff NUM_CORES=8` took 131 minutes in the release 1.3 run up to the
-top's ECO stage, where it stopped, and the rest took 75 minutes on the same
-build (`runs/release_1_3.rst`). It took 230 minutes in the release 1.2 run, counted
+`make signoff NUM_CORES=8` took 208 minutes in the release 1.3 run, with a
+trial ECO, a CI run and the power windows beside it for part of that time
+(`runs/release_1_3_port_hold.rst`). It took 230 minutes in the release 1.2 run, counted
 without its stop, on a 15-core 2.45 GHz AMD EPYC machine with 47 GB, with
 other runs beside it for most of that time (`runs/release_1_2.rst`). Release 1.1's took
 152 minutes on 8 threads on the machine of its record, whose cores, clock
@@ -157,8 +162,9 @@ chain of the routed netlists), `scripts/flat_timing.py` (both levels flat in
 each rail), `make check-bumps` (the top's power sources are the floorplan's
 feed points), `scripts/cell_counts.py` and `scripts/read_views.py` (every
 hand-off view read back by its consumer). The slice's last setup misses are
-mended by `make slice-eco` (`scripts/eco_vt_swap.tcl`) and the top's last slew
-and load misses by `make top-eco` (`scripts/eco_top.tcl`).
+mended by `make slice-eco` (`scripts/eco_vt_swap.tcl`), and the top's last slew
+and load misses and the hold of its input ports against flat timing's
+reference by `make top-eco` (`scripts/eco_top.tcl`).
 
 ## Tools
 
