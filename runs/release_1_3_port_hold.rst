@@ -46,10 +46,10 @@ difference for its hold repair alone::
     [INFO RSZ-0046] Found 42 endpoints with hold violations.
     [INFO FLW-0980] eco after hold repair at the ports, whose worst hold there is 2.87978 ps: setup 31.7 ps, hold 2.9 ps, 0 slew, 0 load misses
 
-The repair added 24 ``HB4xp67`` hold buffers (``eco_cells.csv``; its own
-summary line, ``Inserted 4 hold buffers``, counts only its last pass, and the
-message of commit ``da4a4a2`` repeats that count). Flat timing of this
-run's result read 319.3 ps over all 37,593 registers and 341.7 ps over the
+The repair added 24 ``HB4xp67`` hold buffers (``eco_cells.csv``). Its own
+summary line, ``Inserted 4 hold buffers``, gives fewer, and the message of
+commit ``da4a4a2`` repeats that count; why the line counts 4 was not traced.
+Flat timing of this run's result read 319.3 ps over all 37,593 registers and 341.7 ps over the
 top's, so the ECO's estimate of the shift (-22.5 ps) came within 0.1 ps of
 flat timing's own (-22.4 ps).
 
